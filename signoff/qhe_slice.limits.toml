@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 2.5, fakeram7_64x256 = 2.5 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_events_per_cycle"
+min = 0.99
+
+[[goal]]
+figure = "edge_update_slack_cycles"
+value = "280 + (4 - bench_scan_lanes) * 130 - bench_max_edge_update_cycles"
+min = 0
