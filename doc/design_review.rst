@@ -1,0 +1,174 @@
+Petunia-QHE design review
+=========================
+
+The plan was reviewed before any design work by readers who saw only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. Every fix below is part of the Design plan and the
+Interface specification. The last column names the bench run (``+test=NAME``
+of the slice or engine bench) or the layout check that checks each row. None of
+these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The last 32 events of a frame go to distinct words of bank 0, so its
+       queue is full at the marker. Draining it costs 32 cycles, and the
+       update takes about 304 cycles against 280 (558 against 540 at two
+       lanes).
+     - high
+     - No drain. The queues freeze at the marker, each scan lane adds the
+       frozen increments of a word as it reads it, and the entries are then
+       discarded.
+     - slice ``+test=one_bank_tail`` (worst-frame
+       ``edge_update_cycles``), and the locked edge-update slack goal
+   * - R2
+     - With two scan lanes and ``dp_ready`` high, export after the update runs
+       to about 800 cycles while events return at 600. About 12 edge-table
+       reads per slice then land in full-rate traffic, and the lane FIFOs drop
+       words every frame.
+     - high
+     - Export reads each new set as soon as it is written, while the binner is
+       stopped. After the update the binner has priority, and a marker waits
+       for the previous export.
+     - engine ``+test=workload`` (no drops, record timing), slice
+       ``+test=workload`` built with ``SCAN_LANES`` = 2, engine
+       ``+test=dp_stall``
+   * - R3
+     - A return about 4 ticks wide at t = 1000 puts every event of the
+       reset set into bin 62, and all 15 edges land on one timestamp. The
+       edges then no longer follow the target when it moves to 1100.
+     - high
+     - Crossings in one bin are spread over the bin's timestamp range, and
+       every set is strictly increasing.
+     - slice ``+test=narrow_peak`` (the worked examples of the Interface
+       specification)
+   * - R4
+     - T = 200,000 with 150,000 events in one bin. The bin saturates, the
+       running sum ends at 115,352, thresholds up to 187,500 never cross, and
+       six edges go to the last bin.
+     - high
+     - Thresholds come from the stored total S, which leaves out the
+       increments lost to saturation. The record keeps T.
+     - slice ``+test=saturate``
+   * - R5
+     - ``fe_clk`` 50 ppm above half of ``core_clk``. A full lane gains a word
+       every 40 us and its spare FIFO words are gone after about 100 us.
+       Configuration words in full-rate traffic do the same.
+     - medium
+     - ``fe_clk`` must be frequency-locked to half of ``core_clk``, and
+       configuration words go in the frame gap. Drops are counted and
+       reported.
+     - engine ``+test=workload`` at the exact ratio with no drops, engine
+       ``+test=fe_fast`` (100 ppm fast, drop count against the model)
+   * - R6
+     - A path between SLVT scan flops at 20 ps slack loses 20.1 ps when the
+       update forces both flops to LVT, before the capacitance rise. 45
+       combinational families have one drive, so every SLVT instance of them
+       is banned. A clock pin at 57 ps slew passes 60 ps with the added load.
+     - medium
+     - Flops, clock gates and clock-tree cells are LVT only. Every layout is
+       held to at most 5% of instances in the banned classes, at least 20 ps
+       of setup slack at SS, and at most 54 ps of clock-pin slew at the typical
+       corner.
+     - the layout target check on every layout, and a dry run of the update's
+       ban list on the frozen databases
+   * - R7
+     - A drop flag on the next stored FIFO word tells that words were lost,
+       not how many.
+     - low
+     - A 16-bit drop counter per lane in ``fe_clk``, passed to ``core_clk`` as
+       a Gray code.
+     - engine ``+test=overflow`` (reported count exact)
+   * - R8
+     - About 350 to 400 nets pass the TSV field through about 410 M4 and M6
+       tracks in two 6 um gaps.
+     - low
+     - The band leaves 9 um above and below the field's halo, and the
+       collector merges slices 0 and 4 west of the field.
+     - the top's global-route congestion report, with no overflow beside the
+       field
+   * - R9
+     - The port-register skew rule reads "5% or 30 ps", and a 50 ps target
+       fails the stricter reading.
+     - low
+     - Port registers are kept within 30 ps of their clock's mean arrival.
+     - the sign-off clock check at every corner
+
+Further cases
+-------------
+
+These cases were found later by reading the plan against the requirements.
+Each is settled in the Interface specification and the Design plan, and none
+is built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - How the design settles it
+     - Test or run
+   * - C1
+     - Configuration words sent in the frame gap meet the edge update. A
+       commit for pixel 15 lands about 30 cycles into the update, the lane
+       converts that pixel's crossings through the new set, and the slot swap
+       then discards the commit. Holding the port instead lets about 140 lane
+       words arrive against a FIFO of 8.
+     - high
+     - ``cfg_ready`` is low from marker acceptance until the update is
+       complete. The front end sends configuration words no earlier than
+       300 ns after the lane's marker, at most 7 in a row while the update can
+       still run. Slots are named as they are when the commit takes effect,
+       after the swap. A dropped configuration word is flagged in the summary.
+       A commit waits until export has read every new set written so far.
+     - slice ``+test=config_gap``, engine ``+test=workload``
+   * - C2
+     - One lost frame-end marker blocks the summary for good. ``fe_rst_n``
+       alone empties lane 7's FIFO with its marker, so slice 7 never closes
+       frame F. A disabled lane, or a marker dropped behind a long ``dp_ready``
+       stall, does the same.
+     - high
+     - Disabled slices are not waited for. A slice that sends a record of
+       another frame is done with F and flagged missing. Dropped markers are
+       flagged, and records that arrive ahead of a summary are noted for the
+       next frame.
+     - engine ``+test=resets`` (``fe_rst_n`` alone with a marker in a FIFO),
+       engine ``+test=dp_stall``, engine ``+test=lane_enable``
+   * - C3
+     - Bins 0 and 200 are saturated and two more events for bin 200 are
+       queued at the marker. Whether edge 8 crosses in bin 0 or bin 200
+       depends on whether S counts them, which depends on queue timing.
+     - medium
+     - Each bank reads the word of every frozen entry once before the
+       thresholds are set and takes the headroom of each count. S is the
+       stored total plus the net increments of the frozen entries, which
+       depends only on the frame's events. The probe is in the update budget.
+     - slice ``+test=saturate``
+   * - C4
+     - All events at t = 4095. In the second frame the 15 crossings share a
+       bin one timestamp wide, so spreading gives 15 equal edges, and adding
+       one to each passes 4095 and wraps to 0.
+     - high
+     - Edge k = min(max(candidate k, edge k-1 + 1), 4080 + k) with edge 0 =
+       0, and each candidate is clipped to its bin's range within the
+       segment. The set settles at 4081 to 4095.
+     - slice ``+test=narrow_peak``
+   * - C5
+     - A frame ends with events to distinct words of one bank. About seven
+       events inside the slice wait for queue room and take about 14 cycles to
+       enter, so the update takes about 286 cycles.
+     - medium
+     - Pairs are admitted at the input only with credits for their banks, so
+       every event inside the slice enters its queue without waiting. The
+       marker needs no credits, the bound counts from its acceptance, and the
+       bench reports any wait ahead of acceptance separately.
+     - slice ``+test=one_bank_tail``
