@@ -1,4 +1,4 @@
-// Shared constants
+// Project constants
 
 package qhe_pkg;
 
