@@ -1,0 +1,1371 @@
+// Engine testbench
+
+module qhe_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import qhe_model_pkg::*;
+
+  localparam int LANES  = 8;
+  localparam int PIXELS = 16;
+
+  // Lane item kinds
+  localparam int ITEM_EVENTS = 0;
+  localparam int ITEM_CONFIG = 1;
+  localparam int ITEM_MARKER = 2;
+  localparam int ITEM_GROUP  = 3;
+
+  // Frame length and laser gap in fe_clk cycles
+  localparam int FRAME_WORDS = 300;
+  localparam int GAP_CYCLES  = 300;
+
+  // Scan lanes of the slice as built, and its edge update in fe_clk cycles (256 or 512 words, bound 280 or 540)
+  localparam int SCAN_LANES      = 2;
+  localparam int UPDATE_MIN_FE   = (SCAN_LANES == 2) ? 256 : 128;
+  localparam int UPDATE_BOUND_FE = (SCAN_LANES == 2) ? 270 : 140;
+
+  // One lane word (or a run of identical words) as the slice should see it
+  class lane_item;
+    int          kind;
+    int          lane;
+    logic [47:0] word;
+    int          count;
+    int          min_count;
+    int          pixel;
+    bit          counts_as_drop;
+    bit          may_lose;
+    int          frame;
+    int          accepted;
+    bit          resolved;
+
+    function new();
+      kind = ITEM_EVENTS;
+      lane = 0;
+      word = '0;
+      count = 1;
+      min_count = 0;
+      pixel = 0;
+      counts_as_drop = 1'b0;
+      may_lose = 1'b0;
+      frame = 0;
+      accepted = 0;
+      resolved = 1'b0;
+    endfunction
+  endclass
+
+  // Expected frame summary
+  class summary_expect;
+    int           frame;
+    logic [7:0]   wait_mask;
+    logic [7:0]   missing;
+    logic [7:0]   control_dropped;
+    logic [7:0]   format_error;
+    bit           check_drops;
+    lane_item     drop_groups[$];
+    logic [127:0] received;
+    bit           arrived;
+
+    function new();
+      frame = 0;
+      wait_mask = 8'hFF;
+      missing = 8'h00;
+      control_dropped = 8'h00;
+      format_error = 8'h00;
+      check_drops = 1'b1;
+      received = '0;
+      arrived = 1'b0;
+    endfunction
+  endclass
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         fe_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         fe_rst_n = 1'b0;
+  logic [7:0]   fe_lane_valid = '0;
+  logic [383:0] fe_lane_data = '0;
+  logic         dp_ready = 1'b1;
+  logic         dp_valid;
+  logic [127:0] dp_data;
+  logic         scan_en = 1'b0;
+  logic [71:0]  scan_in = '0;
+  logic [71:0]  scan_out;
+
+  qhe_engine dut (
+    .fe_clk        (fe_clk),
+    .core_clk      (core_clk),
+    .fe_rst_n      (fe_rst_n),
+    .core_rst_n    (core_rst_n),
+    .fe_lane_valid (fe_lane_valid),
+    .fe_lane_data  (fe_lane_data),
+    .dp_valid      (dp_valid),
+    .dp_ready      (dp_ready),
+    .dp_data       (dp_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_period_ns = 1.0;
+  real   fe_period_ns = 2.0;
+  int    fe_phase_ps = 0;
+  bit    fe_fast = 1'b0;
+  real   watchdog_ns = 150000.0;
+
+  // Bench state
+  int       error_count = 0;
+  bit       checks_on = 1'b0;
+  bit       monitor_on = 1'b0;
+  int       ready_pct = 100;
+
+  logic [48:0]    lane_queue [LANES][$];
+  longint         lane_popped [LANES];
+  lane_item       slice_items [LANES][$];
+  qhe_slice_model slice_model [LANES];
+  bit             lane_enabled [LANES];
+  summary_expect  summary_queue [$];
+  summary_expect  summary_log [$];
+  int             drops_reported [LANES];
+  int             drops_expected [LANES];
+  lane_item       all_groups [$];
+
+  // Record collection per slice
+  bit           collecting [LANES];
+  int           collect_frame [LANES];
+  logic [15:0]  collect_mask [LANES];
+  int           collect_count [LANES];
+  logic [127:0] collect_head [LANES][PIXELS];
+  logic [127:0] collect_tail [LANES][PIXELS];
+  int           completed_frames [LANES][$];
+  int           touched_frames [LANES][$];
+  bit           head_pending = 1'b0;
+  logic [127:0] head_beat = '0;
+  logic         tail_due = 1'b0;
+  longint       records_seen = 0;
+  longint       summaries_seen = 0;
+
+  // Traffic statistics
+  int     peak_time [LANES][PIXELS];
+  int     peak_width [LANES][PIXELS];
+  bit     window_frames [int];
+  longint window_events = 0;
+  longint window_fe_cycles = 0;
+
+  // Report an error
+  function automatic void fail(string message);
+    error_count++;
+    $display("%0t ERROR %s", $time, message);
+  endfunction
+
+  // Clocks
+  task automatic run_core_clock();
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  // Run fe_clk at twice the core period, or 100 ppm fast by shortening every tenth cycle by 2 ps
+  task automatic run_fe_clock();
+    int count;
+    count = 0;
+    #(fe_phase_ps / 1000.0);
+    forever begin
+      fe_clk = 1'b1;
+      #(fe_period_ns / 2.0);
+      fe_clk = 1'b0;
+      if (fe_fast && (count % 10 == 9)) #(fe_period_ns / 2.0 - 0.002);
+      else #(fe_period_ns / 2.0);
+      count++;
+    end
+  endtask
+
+  // Drive the lanes from their queues
+  always @(posedge fe_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [48:0] entry;
+      entry = {1'b0, 48'h0};
+      if (lane_queue[lane].size() != 0) begin
+        entry = lane_queue[lane].pop_front();
+        lane_popped[lane] = lane_popped[lane] + 1;
+      end
+      fe_lane_valid[lane] <= entry[48];
+      if (entry[48]) fe_lane_data[48*lane +: 48] <= entry[47:0];
+      else fe_lane_data[48*lane +: 48] <= {16'($urandom()), $urandom()};
+    end
+  end
+
+  // Drive dp_ready
+  always @(negedge core_clk) begin
+    if (ready_pct >= 100) dp_ready = 1'b1;
+    else if (ready_pct <= 0) dp_ready = 1'b0;
+    else dp_ready = ($urandom_range(99) < ready_pct);
+  end
+
+  // Output stream assertions
+  property hold_while_stalled;
+    @(posedge core_clk) disable iff (!checks_on)
+      (dp_valid && !dp_ready) |=> (dp_valid && $stable(dp_data));
+  endproperty
+
+  property tail_follows_head;
+    @(posedge core_clk) disable iff (!checks_on)
+      (dp_valid && tail_due) |-> (dp_data[127:126] == 2'b10);
+  endproperty
+
+  property tail_needs_head;
+    @(posedge core_clk) disable iff (!checks_on)
+      (dp_valid && dp_data[127:126] == 2'b10) |-> tail_due;
+  endproperty
+
+  assert property (hold_while_stalled)
+    else begin
+      error_count++;
+      $error("dp_valid or dp_data changed while dp_ready was low");
+    end
+
+  assert property (tail_follows_head)
+    else begin
+      error_count++;
+      $error("beat after a record head is not its tail (%h)", dp_data);
+    end
+
+  assert property (tail_needs_head)
+    else begin
+      error_count++;
+      $error("record tail without a head (%h)", dp_data);
+    end
+
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      assert (!$isunknown(dp_valid))
+        else begin
+          error_count++;
+          $error("dp_valid unknown after reset");
+        end
+      if (dp_valid === 1'b1) begin
+        assert (!$isunknown(dp_data))
+          else begin
+            error_count++;
+            $error("dp_data unknown while dp_valid");
+          end
+      end
+    end
+  end
+
+  // Monitor the output stream
+  always @(posedge core_clk) begin
+    if (monitor_on && dp_valid === 1'b1 && dp_ready === 1'b1) begin
+      take_beat(dp_data);
+      if (dp_data[127:126] == 2'b01) tail_due <= 1'b1;
+      else if (dp_data[127:126] == 2'b10) tail_due <= 1'b0;
+    end
+    if (!monitor_on || !checks_on) tail_due <= 1'b0;
+  end
+
+  function automatic void take_beat(logic [127:0] beat);
+    case (beat[127:126])
+      2'b01: begin
+        if (head_pending) fail($sformatf("record head %h follows a head without its tail", beat));
+        head_pending = 1'b1;
+        head_beat = beat;
+      end
+      2'b10: begin
+        if (!head_pending) fail($sformatf("record tail %h without a head", beat));
+        else take_record(head_beat, beat);
+        head_pending = 1'b0;
+      end
+      2'b11: begin
+        if (head_pending) begin
+          fail($sformatf("summary %h between the beats of a record", beat));
+          head_pending = 1'b0;
+        end
+        take_summary(beat);
+      end
+      default: fail($sformatf("beat of type 00 on dp_data: %h", beat));
+    endcase
+  endfunction
+
+  // Count the valid events of a word that fall on a pixel
+  function automatic int word_events_at(logic [47:0] word, int pixel);
+    int count;
+    count = 0;
+    if (word[44] && int'(word[15:12]) == pixel) count++;
+    if (word[45] && int'(word[31:28]) == pixel) count++;
+    return count;
+  endfunction
+
+  function automatic bit queue_has(ref int values[$], input int value);
+    foreach (values[i]) if (values[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Collect the two beats of one record
+  function automatic void take_record(logic [127:0] head, logic [127:0] tail);
+    int slice;
+    int pixel;
+    int frame;
+    slice = int'(head[125:123]);
+    pixel = int'(head[122:119]);
+    frame = int'(head[118:107]);
+    records_seen++;
+    if (head[85:84] != 2'b00) fail($sformatf("slice %0d record head bits 85:84 not zero: %h", slice, head));
+    if (tail[125:96] != '0) fail($sformatf("slice %0d record tail bits 125:96 not zero: %h", slice, tail));
+    if (collecting[slice] && frame != collect_frame[slice]) begin
+      fail($sformatf("slice %0d sent a record of frame %0d after %0d of 16 records of frame %0d",
+                     slice, frame, collect_count[slice], collect_frame[slice]));
+      collecting[slice] = 1'b0;
+    end
+    if (!collecting[slice]) begin
+      collecting[slice] = 1'b1;
+      collect_frame[slice] = frame;
+      collect_mask[slice] = '0;
+      collect_count[slice] = 0;
+    end
+    if (!queue_has(touched_frames[slice], frame)) touched_frames[slice].push_back(frame);
+    if (collect_mask[slice][pixel]) fail($sformatf("slice %0d frame %0d pixel %0d sent twice", slice, frame, pixel));
+    if (pixel >= 4 && !collect_mask[slice][pixel-4])
+      fail($sformatf("slice %0d frame %0d pixel %0d came before pixel %0d of its bank", slice, frame, pixel,
+                     pixel - 4));
+    collect_mask[slice][pixel] = 1'b1;
+    collect_head[slice][pixel] = head;
+    collect_tail[slice][pixel] = tail;
+    collect_count[slice]++;
+    if (head[86] != (collect_count[slice] == 16))
+      fail($sformatf("slice %0d frame %0d pixel %0d last flag %0d on record %0d of the frame",
+                     slice, frame, pixel, head[86], collect_count[slice]));
+    if (window_frames.exists(frame)) window_events += longint'(head[106:87]);
+    if (collect_count[slice] == 16) begin
+      collecting[slice] = 1'b0;
+      completed_frames[slice].push_back(frame);
+      check_frame(slice, frame);
+    end
+  endfunction
+
+  // Check the 16 records of a frame against the model
+  function automatic void check_frame(int slice, int frame);
+    lane_item     items[$];
+    lane_item     item;
+    int           totals[PIXELS];
+    int           known[PIXELS];
+    logic [127:0] beats[$];
+    bit           found;
+    found = 1'b0;
+    foreach (totals[p]) totals[p] = int'(collect_head[slice][p][106:87]);
+
+    // Take the items up to the frame's marker
+    while (slice_items[slice].size() != 0) begin
+      item = slice_items[slice].pop_front();
+      if (item.kind == ITEM_MARKER) begin
+        if (item.frame == frame) begin
+          found = 1'b1;
+          break;
+        end
+        if (item.may_lose) begin
+          $display("%0t slice %0d: marker of frame %0d was lost, its events join frame %0d",
+                   $time, slice, item.frame, frame);
+        end else begin
+          fail($sformatf("slice %0d sent frame %0d while the marker of frame %0d was due", slice, frame, item.frame));
+        end
+      end else begin
+        items.push_back(item);
+      end
+    end
+    if (!found) begin
+      fail($sformatf("slice %0d sent frame %0d, which it was never sent", slice, frame));
+      return;
+    end
+
+    // Resolve the runs of identical words from the event totals
+    foreach (known[p]) known[p] = 0;
+    foreach (items[i]) begin
+      if (items[i].kind == ITEM_EVENTS) begin
+        for (int p = 0; p < PIXELS; p++) known[p] += word_events_at(items[i].word, p);
+      end
+    end
+    foreach (items[i]) begin
+      if (items[i].kind == ITEM_GROUP) begin
+        int per_word;
+        int remainder;
+        per_word = word_events_at(items[i].word, items[i].pixel);
+        remainder = totals[items[i].pixel] - known[items[i].pixel];
+        foreach (items[j]) begin
+          if (j != i && items[j].kind == ITEM_GROUP && word_events_at(items[j].word, items[i].pixel) != 0)
+            fail($sformatf("bench: slice %0d pixel %0d is shared by two word runs", slice, items[i].pixel));
+        end
+        if (per_word == 0 || remainder < 0 || remainder % per_word != 0) begin
+          fail($sformatf("slice %0d frame %0d pixel %0d: event total %0d leaves %0d events for %0d words of %0d events",
+                         slice, frame, items[i].pixel, totals[items[i].pixel], remainder, items[i].count, per_word));
+          items[i].accepted = 0;
+        end else begin
+          items[i].accepted = remainder / per_word;
+        end
+        if (items[i].accepted < items[i].min_count || items[i].accepted > items[i].count) begin
+          fail($sformatf("slice %0d frame %0d: %0d of a run of %0d words arrived, expected %0d to %0d",
+                         slice, frame, items[i].accepted, items[i].count, items[i].min_count, items[i].count));
+          if (items[i].accepted > items[i].count) items[i].accepted = items[i].count;
+        end
+        items[i].resolved = 1'b1;
+        if (items[i].counts_as_drop) drops_expected[items[i].lane] += items[i].count - items[i].accepted;
+        $display("%0t slice %0d frame %0d: %0d of a run of %0d words arrived, %0d lost",
+                 $time, slice, frame, items[i].accepted, items[i].count, items[i].count - items[i].accepted);
+      end
+    end
+
+    // Run the model
+    foreach (items[i]) begin
+      case (items[i].kind)
+        ITEM_EVENTS: feed_word(slice, items[i].word, 1);
+        ITEM_GROUP: feed_word(slice, items[i].word, items[i].accepted);
+        ITEM_CONFIG: slice_model[slice].config_write(int'(items[i].word[39:32]), items[i].word[31:0]);
+        default: ;
+      endcase
+    end
+    slice_model[slice].marker(frame, beats);
+    if (beats.size() != 32) begin
+      fail($sformatf("model gave %0d beats for slice %0d frame %0d", beats.size(), slice, frame));
+      return;
+    end
+
+    // Compare each pixel's record
+    for (int i = 0; i < 32; i += 2) begin
+      logic [127:0] expect_head;
+      logic [127:0] expect_tail;
+      logic [127:0] mask;
+      int           pixel;
+      expect_head = beats[i];
+      expect_tail = beats[i+1];
+      pixel = int'(expect_head[122:119]);
+      mask = '1;
+      mask[125:123] = 3'b000;
+      mask[86] = 1'b0;
+      if (((collect_head[slice][pixel] ^ expect_head) & mask) != '0 || collect_tail[slice][pixel] != expect_tail) begin
+        fail($sformatf("slice %0d frame %0d pixel %0d record differs from the model", slice, frame, pixel));
+        $display("    got    total %0d edges %s", collect_head[slice][pixel][106:87],
+                 edges_text(collect_head[slice][pixel], collect_tail[slice][pixel]));
+        $display("    model  total %0d edges %s", expect_head[106:87], edges_text(expect_head, expect_tail));
+        $display("    got    %h %h", collect_head[slice][pixel], collect_tail[slice][pixel]);
+        $display("    model  %h %h", expect_head, expect_tail);
+      end
+    end
+  endfunction
+
+  function automatic string edges_text(logic [127:0] head, logic [127:0] tail);
+    string text;
+    text = "";
+    for (int k = 1; k <= 7; k++) text = {text, $sformatf(" %0d", head[12*(k-1) +: 12])};
+    for (int k = 8; k <= 15; k++) text = {text, $sformatf(" %0d", tail[12*(k-8) +: 12])};
+    return text;
+  endfunction
+
+  function automatic void feed_word(int slice, logic [47:0] word, int repeats);
+    for (int r = 0; r < repeats; r++) begin
+      if (word[44]) slice_model[slice].event_in(int'(word[15:12]), int'(word[11:0]));
+      if (word[45]) slice_model[slice].event_in(int'(word[31:28]), int'(word[27:16]));
+    end
+  endfunction
+
+  // Check one frame summary
+  function automatic void take_summary(logic [127:0] beat);
+    summary_expect expect_entry;
+    int            frame;
+    summaries_seen++;
+    frame = int'(beat[125:114]);
+    for (int lane = 0; lane < LANES; lane++) drops_reported[lane] += int'(beat[8*lane +: 8]);
+    $display("%0t summary frame %0d missing %02h control %02h format %02h drops %h",
+             $time, frame, beat[113:106], beat[105:98], beat[97:90], beat[63:0]);
+    if (summary_queue.size() == 0) begin
+      fail($sformatf("summary %h was not expected", beat));
+      return;
+    end
+    expect_entry = summary_queue.pop_front();
+    expect_entry.received = beat;
+    expect_entry.arrived = 1'b1;
+    summary_log.push_back(expect_entry);
+    if (beat[89:64] != '0) fail($sformatf("summary bits 89:64 not zero: %h", beat));
+    if (frame != expect_entry.frame)
+      fail($sformatf("summary of frame %0d, expected frame %0d", frame, expect_entry.frame));
+    if (beat[113:106] != expect_entry.missing)
+      fail($sformatf("summary frame %0d missing %02h, expected %02h", frame, beat[113:106], expect_entry.missing));
+    if (beat[105:98] != expect_entry.control_dropped)
+      fail($sformatf("summary frame %0d control-dropped lanes %02h, expected %02h", frame, beat[105:98],
+                     expect_entry.control_dropped));
+    if (beat[97:90] != expect_entry.format_error)
+      fail($sformatf("summary frame %0d format-error lanes %02h, expected %02h", frame, beat[97:90],
+                     expect_entry.format_error));
+
+    // The summary may only follow the last record of every waited slice
+    for (int slice = 0; slice < LANES; slice++) begin
+      if (expect_entry.wait_mask[slice]) begin
+        if (expect_entry.missing[slice]) begin
+          bit other;
+          other = 1'b0;
+          for (int i = 0; i < touched_frames[slice].size(); i++)
+            if (touched_frames[slice][i] > expect_entry.frame) other = 1'b1;
+          if (!other) fail($sformatf("summary frame %0d flags slice %0d missing before it sent a later frame",
+                                     frame, slice));
+        end else if (!queue_has(completed_frames[slice], expect_entry.frame)) begin
+          fail($sformatf("summary frame %0d came before slice %0d sent its last record of the frame", frame, slice));
+        end
+      end
+    end
+  endfunction
+
+  // Lane words
+  function automatic logic [47:0] event_word(logic [1:0] mask, int pixel0, int time0, int pixel1, int time1);
+    logic [47:0] word;
+    word[47:46] = 2'b01;
+    word[45:44] = mask;
+    word[43:32] = 12'($urandom());
+    word[31:28] = 4'(pixel1);
+    word[27:16] = 12'(time1);
+    word[15:12] = 4'(pixel0);
+    word[11:0] = 12'(time0);
+    return word;
+  endfunction
+
+  function automatic logic [47:0] marker_word(int frame);
+    return {2'b10, 2'b00, 12'(frame), 32'h0};
+  endfunction
+
+  function automatic logic [47:0] slice_config_word(int address, logic [31:0] data);
+    return {2'b11, 2'b00, 4'h0, 8'(address), data};
+  endfunction
+
+  function automatic logic [47:0] top_config_word(int address, logic [31:0] data);
+    return {2'b11, 2'b01, 12'(address), data};
+  endfunction
+
+  function automatic int random_time(int lane, int pixel);
+    int choice;
+    int value;
+    choice = $urandom_range(99);
+    if (choice < 35) return $urandom_range(4095);
+    if (choice == 35) return 0;
+    if (choice == 36) return 4095;
+    value = peak_time[lane][pixel] + $urandom_range(2 * peak_width[lane][pixel]) - peak_width[lane][pixel];
+    if (value < 0) value = 0;
+    if (value > 4095) value = 4095;
+    return value;
+  endfunction
+
+  function automatic logic [47:0] random_event_word(int lane, bit both);
+    logic [1:0] mask;
+    int         pixel0;
+    int         pixel1;
+    mask = both ? 2'b11 : 2'($urandom_range(1, 3));
+    pixel0 = $urandom_range(15);
+    pixel1 = $urandom_range(15);
+    return event_word(mask, pixel0, random_time(lane, pixel0), pixel1, random_time(lane, pixel1));
+  endfunction
+
+  // Lane queue access
+  function automatic void push_idle(int lane, int cycles);
+    for (int i = 0; i < cycles; i++) lane_queue[lane].push_back({1'b0, 48'h0});
+  endfunction
+
+  function automatic void push_idle_all(int cycles);
+    for (int lane = 0; lane < LANES; lane++) push_idle(lane, cycles);
+  endfunction
+
+  function automatic void push_raw(int lane, logic [47:0] word);
+    lane_queue[lane].push_back({1'b1, word});
+  endfunction
+
+  function automatic void push_event(int lane, logic [47:0] word);
+    lane_item item;
+    lane_queue[lane].push_back({1'b1, word});
+    if (lane_enabled[lane]) begin
+      item = new();
+      item.kind = ITEM_EVENTS;
+      item.lane = lane;
+      item.word = word;
+      slice_items[lane].push_back(item);
+    end
+  endfunction
+
+  function automatic void push_events(int lane, int cycles, int load_pct, bit both);
+    for (int i = 0; i < cycles; i++) begin
+      if ($urandom_range(99) < load_pct) push_event(lane, random_event_word(lane, both));
+      else push_idle(lane, 1);
+    end
+  endfunction
+
+  // Move each return a little from frame to frame
+  function automatic void push_frame_all(int cycles, int load_pct, bit both);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        peak_time[lane][pixel] = peak_time[lane][pixel] + $urandom_range(128) - 64;
+        if (peak_time[lane][pixel] < 0) peak_time[lane][pixel] = 0;
+        if (peak_time[lane][pixel] > 4095) peak_time[lane][pixel] = 4095;
+      end
+      push_events(lane, cycles, load_pct, both);
+    end
+  endfunction
+
+  function automatic void push_marker(int lane, int frame, bit may_lose);
+    lane_item item;
+    lane_queue[lane].push_back({1'b1, marker_word(frame)});
+    if (lane_enabled[lane]) begin
+      item = new();
+      item.kind = ITEM_MARKER;
+      item.lane = lane;
+      item.word = marker_word(frame);
+      item.frame = frame;
+      item.may_lose = may_lose;
+      slice_items[lane].push_back(item);
+    end
+  endfunction
+
+  function automatic void push_slice_config(int lane, int address, logic [31:0] data);
+    lane_item item;
+    lane_queue[lane].push_back({1'b1, slice_config_word(address, data)});
+    item = new();
+    item.kind = ITEM_CONFIG;
+    item.lane = lane;
+    item.word = slice_config_word(address, data);
+    slice_items[lane].push_back(item);
+  endfunction
+
+  function automatic lane_item push_group(int lane, logic [47:0] word, int count, int pixel, int min_count,
+                                          bit counts_as_drop);
+    lane_item item;
+    item = new();
+    item.kind = ITEM_GROUP;
+    item.lane = lane;
+    item.word = word;
+    item.count = count;
+    item.pixel = pixel;
+    item.min_count = min_count;
+    item.counts_as_drop = counts_as_drop;
+    for (int i = 0; i < count; i++) lane_queue[lane].push_back({1'b1, word});
+    if (lane_enabled[lane]) begin
+      slice_items[lane].push_back(item);
+      all_groups.push_back(item);
+    end
+    return item;
+  endfunction
+
+  function automatic summary_expect expect_summary(int frame, logic [7:0] wait_mask, logic [7:0] missing,
+                                                   logic [7:0] control_dropped, logic [7:0] format_error,
+                                                   bit check_drops);
+    summary_expect entry;
+    entry = new();
+    entry.frame = frame;
+    entry.wait_mask = wait_mask;
+    entry.missing = missing;
+    entry.control_dropped = control_dropped;
+    entry.format_error = format_error;
+    entry.check_drops = check_drops;
+    summary_queue.push_back(entry);
+    return entry;
+  endfunction
+
+  function automatic void push_markers_all(int frame);
+    for (int lane = 0; lane < LANES; lane++) push_marker(lane, frame, 1'b0);
+  endfunction
+
+  // Waits
+  task automatic wait_fe(int cycles);
+    repeat (cycles) @(negedge fe_clk);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  function automatic bit lanes_busy();
+    for (int lane = 0; lane < LANES; lane++) if (lane_queue[lane].size() != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic drain_lanes();
+    while (lanes_busy()) @(negedge fe_clk);
+  endtask
+
+  function automatic bit records_due();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < slice_items[lane].size(); i++) begin
+        if (slice_items[lane][i].kind == ITEM_MARKER && !slice_items[lane][i].may_lose) return 1'b1;
+      end
+    end
+    return summary_queue.size() != 0;
+  endfunction
+
+  // Wait until every expected record and summary has arrived
+  task automatic wait_quiet(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    drain_lanes();
+    while (records_due() && waited < limit_cycles) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (records_due()) begin
+      fail($sformatf("%s: records or summaries still due after %0d cycles (%0d summaries pending)",
+                     what, limit_cycles, summary_queue.size()));
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < slice_items[lane].size(); i++) begin
+          if (slice_items[lane][i].kind == ITEM_MARKER && !slice_items[lane][i].may_lose) begin
+            $display("    slice %0d still owes frame %0d", lane, slice_items[lane][i].frame);
+            break;
+          end
+        end
+      end
+      foreach (summary_queue[i]) $display("    summary of frame %0d still due", summary_queue[i].frame);
+    end
+  endtask
+
+  task automatic wait_summaries(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    while (summary_queue.size() != 0 && waited < limit_cycles) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (summary_queue.size() != 0) fail($sformatf("%s: summary of frame %0d not seen after %0d cycles", what,
+                                                  summary_queue[0].frame, limit_cycles));
+  endtask
+
+  // Bench bookkeeping after a core reset: slices start again from their defaults
+  function automatic void restart_models();
+    for (int lane = 0; lane < LANES; lane++) begin
+      slice_items[lane].delete();
+      slice_model[lane] = new();
+      collecting[lane] = 1'b0;
+      completed_frames[lane].delete();
+      touched_frames[lane].delete();
+      lane_enabled[lane] = 1'b1;
+    end
+    if (summary_queue.size() != 0) fail("bench: summaries outstanding at a core reset");
+    summary_queue.delete();
+    head_pending = 1'b0;
+  endfunction
+
+  // Reset both domains at power-up and wait for the slices to initialize
+  task automatic power_up(bit random_start);
+    checks_on = 1'b0;
+    monitor_on = 1'b0;
+    if (random_start) begin
+      core_rst_n = 1'b1;
+      fe_rst_n = 1'b1;
+      wait_core(20);
+      $display("%0t random start: design ran 20 cycles unreset, asserting both resets", $time);
+    end
+    core_rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    wait_core(40);
+    core_rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    wait_core(8);
+    checks_on = 1'b1;
+    monitor_on = 1'b1;
+    wait_core(400);
+    $display("%0t resets released, slices initialized", $time);
+  endtask
+
+  // Timed resets
+  task automatic wait_popped(int lane, longint count);
+    while (lane_popped[lane] < count) @(posedge fe_clk);
+  endtask
+
+  // Hold fe_rst_n low for its minimum length (16 fe_clk cycles, 32 core_clk cycles) and 100 ps
+  task automatic pulse_fe_reset(real offset_ns);
+    #(offset_ns);
+    fe_rst_n = 1'b0;
+    #(16.0 * fe_period_ns + 0.1);
+    fe_rst_n = 1'b1;
+  endtask
+
+  // Sustained load on every lane at the exact clock ratio
+  task automatic test_workload(int frames);
+    int frame;
+    summary_expect entry;
+    $display("%0t workload: %0d frames of %0d words on every lane", $time, frames, FRAME_WORDS);
+    for (frame = 0; frame < frames; frame++) begin
+      window_frames[frame] = 1'b1;
+      window_fe_cycles += longint'(FRAME_WORDS);
+      push_frame_all(FRAME_WORDS, 100, 1'b1);
+      push_markers_all(frame);
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+    end
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    $display("FIGURE workload_end_ns %0d",
+             int'($realtime + (frames * (FRAME_WORDS + 1 + GAP_CYCLES) - GAP_CYCLES) * fe_period_ns));
+    wait_quiet(4000, "workload");
+    begin
+      real events_per_cycle;
+      real window_core_cycles;
+      window_core_cycles = window_fe_cycles * fe_period_ns / core_period_ns;
+      events_per_cycle = window_events / window_core_cycles;
+      $display("workload: %0d events binned in %0d core cycles of traffic", window_events,
+               longint'(window_core_cycles));
+      $display("FIGURE events_per_cycle %.3f", events_per_cycle);
+    end
+  endtask
+
+  // Output held off through a frame gap
+  task automatic test_dp_stall();
+    summary_expect first;
+    summary_expect entry;
+    lane_item      held[LANES];
+    longint        records_before;
+    longint        summaries_before;
+
+    // Hold dp_ready low from the marker of frame 0 until well after the marker of frame 1
+    $display("%0t dp_stall: frame 0 at full load", $time);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    drain_lanes();
+    ready_pct = 0;
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    $display("%0t dp_stall: dp_ready low, frame 1 at full load", $time);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(1);
+    entry = expect_summary(1, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    drain_lanes();
+    wait_core(600);
+    if (dp_valid !== 1'b1) fail("dp_stall: no record waiting at the output while dp_ready is low");
+    if (records_seen != 0 || summaries_seen != 0) fail("dp_stall: beats moved while dp_ready was low");
+    $display("%0t dp_stall: releasing dp_ready", $time);
+    ready_pct = 100;
+    wait_quiet(4000, "dp_stall release");
+
+    $display("%0t dp_stall: frame 2 with dp_ready toggling", $time);
+    ready_pct = 40;
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(2);
+    entry = expect_summary(2, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    wait_quiet(8000, "dp_stall toggling");
+    ready_pct = 100;
+
+    // Stall again; the marker of frame 4 must wait for the export of frame 3, so 400 more words overflow
+    $display("%0t dp_stall: second stall with 400 words behind the marker of frame 4", $time);
+    ready_pct = 0;
+    push_markers_all(3);
+    first = expect_summary(3, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(4);
+    entry = expect_summary(4, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      held[lane] = push_group(lane, event_word(2'b11, lane, 1500 + 7 * lane, lane, 1501 + 7 * lane), 400, lane, 7,
+                              1'b1);
+      first.drop_groups.push_back(held[lane]);
+    end
+    push_markers_all(5);
+    entry = expect_summary(5, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    drain_lanes();
+    records_before = records_seen;
+    summaries_before = summaries_seen;
+    wait_core(300);
+    if (records_seen != records_before || summaries_seen != summaries_before)
+      fail("dp_stall: beats moved while dp_ready was low");
+    ready_pct = 100;
+    wait_quiet(4000, "dp_stall second release");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (held[lane].resolved && (held[lane].accepted < 7 || held[lane].accepted > 11))
+        fail($sformatf("dp_stall: lane %0d kept %0d words behind the waiting marker, FIFO model expects 7 to 11",
+                       lane, held[lane].accepted));
+    end
+    $display("dp_stall: lane 0 kept %0d of 400 words behind its waiting marker", held[0].accepted);
+  endtask
+
+  // fe_clk 100 ppm fast; frames of identical words so that a drop anywhere is resolved exactly
+  task automatic test_fe_fast();
+    int frame;
+    int gaps[5];
+    int low_bound[4];
+    int high_bound[4];
+    lane_item groups[4][LANES];
+    summary_expect entry;
+    gaps[0] = GAP_CYCLES;
+    gaps[1] = GAP_CYCLES;
+    gaps[2] = 60;
+    gaps[3] = 90;
+    gaps[4] = GAP_CYCLES;
+    $display("%0t fe_fast: fe_clk period %.4f ns", $time, fe_period_ns * 0.9999);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(100);
+    entry = expect_summary(100, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+
+    // Drops behind a short gap fall on either side of the summary of the frame before
+    for (frame = 0; frame < 4; frame++) begin
+      push_idle_all(gaps[frame]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int pixel0;
+        int pixel1;
+        // Keep the two events in different banks, since one bank alone takes less than one event a cycle
+        pixel0 = $urandom_range(15);
+        pixel1 = (pixel0 + 1 + $urandom_range(2) + 4 * $urandom_range(3)) % 16;
+        groups[frame][lane] = push_group(lane, event_word(2'b11, pixel0, random_time(lane, pixel0), pixel1,
+                                                          random_time(lane, pixel1)),
+                                         400, pixel0, 0, 1'b1);
+      end
+      push_markers_all(101 + frame);
+      entry = expect_summary(101 + frame, 8'hFF, 8'h00, 8'h00, 8'h00,
+                             gaps[frame] >= GAP_CYCLES && gaps[frame+1] >= GAP_CYCLES);
+
+      // Bound the drops from the update length: at least the scan's words, at most the bound and the marker's path
+      if (gaps[frame] >= GAP_CYCLES) begin
+        low_bound[frame] = 0;
+        high_bound[frame] = 0;
+      end else begin
+        low_bound[frame] = UPDATE_MIN_FE - gaps[frame] - 12;
+        high_bound[frame] = UPDATE_BOUND_FE + 10 - gaps[frame] + 4;
+      end
+    end
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS / 2, 100, 1'b1);
+    push_markers_all(105);
+    entry = expect_summary(105, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(8000, "fe_fast");
+
+    for (frame = 0; frame < 4; frame++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int lost;
+        lost = groups[frame][lane].count - groups[frame][lane].accepted;
+        if (groups[frame][lane].resolved && (lost < low_bound[frame] || lost > high_bound[frame]))
+          fail($sformatf("fe_fast: frame %0d lane %0d lost %0d words, FIFO model expects %0d to %0d",
+                         101 + frame, lane, lost, low_bound[frame], high_bound[frame]));
+        else if (lane == 0)
+          $display("fe_fast: frame %0d lane 0 lost %0d words (FIFO model %0d to %0d)", 101 + frame, lost,
+                   low_bound[frame], high_bound[frame]);
+      end
+    end
+  endtask
+
+  // Bursts that overflow one FIFO during an update
+  task automatic test_overflow();
+    lane_item burst;
+    lane_item half_burst;
+    summary_expect entry;
+    $display("%0t overflow: frame 0", $time);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h04, 8'h00, 1'b1);
+    // Lane 2: 40 words right behind its marker, then two control words for an unused top register
+    burst = push_group(2, event_word(2'b11, 9, 1234, 9, 1240), 40, 9, 7, 1'b1);
+    entry.drop_groups.push_back(burst);
+    push_raw(2, top_config_word('h0F0, 32'h0));
+    push_raw(2, top_config_word('h0F1, 32'h0));
+    for (int lane = 0; lane < LANES; lane++) push_idle(lane, GAP_CYCLES - ((lane == 2) ? 42 : 0));
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(1);
+    entry = expect_summary(1, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    // Lane 5: 30 words of one event each
+    half_burst = push_group(5, event_word(2'b01, 6, 77, 6, 0), 30, 6, 7, 1'b1);
+    entry.drop_groups.push_back(half_burst);
+    for (int lane = 0; lane < LANES; lane++) push_idle(lane, GAP_CYCLES - ((lane == 5) ? 30 : 0));
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(2);
+    entry = expect_summary(2, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(8000, "overflow");
+
+    // The FIFO keeps 7 event words and the lane ahead of it holds at most a few more
+    if (burst.resolved)
+      $display("overflow: lane 2 kept %0d of 40 words, %0d beyond the 7 event entries of its FIFO",
+               burst.accepted, burst.accepted - 7);
+    if (half_burst.resolved)
+      $display("overflow: lane 5 kept %0d of 30 words, %0d beyond the 7 event entries of its FIFO",
+               half_burst.accepted, half_burst.accepted - 7);
+    if (burst.resolved && (burst.accepted < 7 || burst.accepted > 11))
+      fail($sformatf("overflow: lane 2 kept %0d words, FIFO model expects 7 to 11", burst.accepted));
+    if (half_burst.resolved && (half_burst.accepted < 7 || half_burst.accepted > 11))
+      fail($sformatf("overflow: lane 5 kept %0d words, FIFO model expects 7 to 11", half_burst.accepted));
+  endtask
+
+  // Random strictly increasing edge set with shifts by the rule, or with random shifts
+  function automatic logic [255:0] random_set(bit rule_shifts);
+    logic [255:0] word;
+    int           edges[17];
+    edges[0] = 0;
+    edges[16] = 4096;
+    for (int k = 1; k <= 15; k++) begin
+      int room;
+      room = 4096 - (16 - k) - edges[k-1] - 1;
+      edges[k] = edges[k-1] + 1 + $urandom_range(room < 500 ? room : 500);
+    end
+    word = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    for (int k = 1; k <= 15; k++) word[12*(k-1) +: 12] = 12'(edges[k]);
+    for (int s = 0; s < 16; s++) begin
+      int n;
+      n = 0;
+      while ((16 << n) < edges[s+1] - edges[s]) n++;
+      word[180 + 4*s +: 4] = rule_shifts ? 4'(n) : 4'($urandom_range(0, 11));
+    end
+    return word;
+  endfunction
+
+  task automatic push_commit(int lane, logic [255:0] set, int pixel, int slot);
+    for (int i = 0; i < 7; i++) push_slice_config(lane, 'h08 + i, set[32*i +: 32]);
+    push_idle(lane, 60);
+    push_slice_config(lane, 'h0F, set[255:224]);
+    push_slice_config(lane, 'h10, {27'h0, 1'(slot), 4'(pixel)});
+  endtask
+
+  // Lane enable and slice configuration
+  task automatic test_config();
+    summary_expect entry;
+    $display("%0t config: frame 0", $time);
+    push_frame_all(FRAME_WORDS, 70, 1'b0);
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(150);
+    $display("%0t config: slice registers queued for 300 ns after the marker", $time);
+    push_slice_config(1, 'h00, 32'h0000_0000);
+    push_slice_config(2, 'h01, 32'h0000_0064);
+    push_slice_config(0, 'h05, 32'hDEAD_BEEF);
+    push_slice_config(0, 'h7F, 32'h1234_5678);
+    push_slice_config(3, 'h01, 32'h0000_0014);
+    push_commit(4, random_set(1'b1), 5, 0);
+    push_commit(5, random_set(1'b0), 12, 0);
+    push_commit(6, random_set(1'b1), 9, 1);
+    push_slice_config(7, 'h00, 32'hFFFF_FFFE);
+    push_slice_config(7, 'h00, 32'h0000_0003);
+    drain_lanes();
+    wait_summaries(3000, "config frame 0");
+    $display("%0t config: lane 3 disabled", $time);
+    push_raw(0, top_config_word('h000, 32'h0000_00F7));
+    drain_lanes();
+    wait_fe(40);
+    lane_enabled[3] = 1'b0;
+    $display("%0t config: frame 1 with format errors on lanes 0, 5, 6 and 7", $time);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_events(lane, FRAME_WORDS / 2, 70, 1'b0);
+      case (lane)
+        0: push_raw(lane, {2'b11, 2'b00, 4'h3, 8'h00, 32'h0});
+        5: push_raw(lane, {2'b00, 46'(64'h1234_5678_9ABC)});
+        6: push_raw(lane, {2'b11, 2'b10, 12'h000, 32'h0000_00FF});
+        7: push_raw(lane, {2'b11, 2'b11, 12'h000, 32'h0000_00FF});
+        default: push_idle(lane, 1);
+      endcase
+      push_events(lane, FRAME_WORDS / 2, 70, 1'b0);
+    end
+    push_markers_all(1);
+    entry = expect_summary(1, 8'hF7, 8'h00, 8'h00, 8'hE1, 1'b1);
+    drain_lanes();
+    wait_summaries(3000, "config frame 1");
+    $display("%0t config: lane 3 enabled again, lane 1 adapts again", $time);
+    push_raw(7, top_config_word('h000, 32'h0000_00FF));
+    push_slice_config(1, 'h00, 32'h0000_0001);
+    drain_lanes();
+    wait_fe(40);
+    lane_enabled[3] = 1'b1;
+    push_frame_all(FRAME_WORDS, 70, 1'b0);
+    push_markers_all(2);
+    entry = expect_summary(2, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 70, 1'b0);
+    push_markers_all(3);
+    entry = expect_summary(3, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(8000, "config");
+  endtask
+
+  // Lane 7 loses a marker to an fe reset
+  task automatic test_missing_marker();
+    summary_expect entry;
+    longint target;
+    $display("%0t missing_marker: frame 0", $time);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    for (int lane = 0; lane < 7; lane++) push_marker(lane, 1, 1'b0);
+    // Lane 7 closes frame 1 late, so its marker of frame 2 waits in the FIFO behind the update
+    push_events(7, 40, 100, 1'b1);
+    push_marker(7, 1, 1'b0);
+    void'(push_group(7, event_word(2'b11, 15, 3000, 15, 3001), 6, 15, 0, 1'b0));
+    push_marker(7, 2, 1'b1);
+    entry = expect_summary(1, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    target = lane_popped[7] + longint'(lane_queue[7].size());
+    wait_popped(7, target);
+    wait_fe(6);
+    $display("%0t missing_marker: fe reset with lane 7's marker of frame 2 in its FIFO", $time);
+    pulse_fe_reset(0.3);
+    wait_fe(GAP_CYCLES - 70);
+    for (int lane = 0; lane < 7; lane++) begin
+      push_events(lane, FRAME_WORDS, 100, 1'b1);
+      push_marker(lane, 2, 1'b0);
+    end
+    push_events(7, FRAME_WORDS, 100, 1'b1);
+    push_idle(7, 100);
+    push_marker(7, 3, 1'b0);
+    entry = expect_summary(2, 8'hFF, 8'h80, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    for (int lane = 0; lane < 7; lane++) begin
+      push_idle(lane, 100);
+      push_events(lane, FRAME_WORDS - 100, 100, 1'b1);
+      push_marker(lane, 3, 1'b0);
+    end
+    entry = expect_summary(3, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle(7, FRAME_WORDS);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(4);
+    entry = expect_summary(4, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(8000, "missing_marker");
+  endtask
+
+  // fe reset in mid-traffic at its minimum length
+  task automatic reset_fe_in_traffic(int frame);
+    longint start;
+    summary_expect entry;
+    $display("%0t resets: fe reset alone in mid-traffic", $time);
+    start = lane_popped[0] + longint'(lane_queue[0].size());
+    push_frame_all(150, 100, 1'b1);
+    // 16 words around the assertion may or may not arrive, the 9 after them must not
+    for (int lane = 0; lane < LANES; lane++) begin
+      void'(push_group(lane, event_word(2'b11, 15, 2000 + lane, 12, 2100), 16, 15, 0, 1'b0));
+      for (int i = 0; i < 9; i++) push_raw(lane, random_event_word(lane, 1'b1));
+      void'(push_group(lane, event_word(2'b11, 14, 500 + lane, 13, 600), 8, 14, 0, 1'b0));
+    end
+    push_frame_all(150, 100, 1'b1);
+    push_markers_all(frame);
+    entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_popped(0, start + 160);
+    pulse_fe_reset(0.3);
+    wait_quiet(4000, "fe reset in traffic");
+  endtask
+
+  // Core reset (with or without the fe reset) in mid-traffic, then an access in the first cycle after it
+  task automatic reset_core_in_traffic(int frame, bit both);
+    longint start;
+    summary_expect entry;
+    $display("%0t resets: core reset%s in mid-traffic", $time, both ? " and fe reset together" : " alone");
+    start = lane_popped[0] + longint'(lane_queue[0].size());
+    push_frame_all(150, 100, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 40; i++) push_raw(lane, random_event_word(lane, 1'b1));
+    end
+    wait_popped(0, start + 150);
+    #0.3;
+    checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    if (both) fe_rst_n = 1'b0;
+    restart_models();
+    repeat (16) @(negedge fe_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queue[lane].delete();
+      void'(push_group(lane, event_word(2'b11, 14, 700 + lane, 14, 701), 4, 14, 0, 1'b0));
+      push_idle(lane, 200);
+    end
+    @(posedge fe_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    wait_core(8);
+    checks_on = 1'b1;
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(frame);
+    entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(6000, "core reset in traffic");
+  endtask
+
+  // Sweep the fe reset over the crossing of one word per lane, from 8 ns before the word is driven to 7 ns after
+  task automatic sweep_fe_reset(int first_frame);
+    summary_expect entry;
+    lane_item      swept[16];
+    string         outcome;
+    int frame;
+    frame = first_frame;
+    $display("%0t resets: fe reset swept over a lane word crossing", $time);
+    for (int step = 0; step < 16; step++) begin
+      int pair;
+      longint target;
+      pair = step % 8;
+      push_idle_all(4);
+      target = lane_popped[0] + longint'(lane_queue[0].size());
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_item item;
+        item = push_group(lane, event_word(2'b11, 2 * pair, 100 * step + lane, 2 * pair + 1, 4000 - 50 * step), 1,
+                          2 * pair, 0, 1'b0);
+        if (lane == 0) swept[step] = item;
+      end
+      push_idle_all(40);
+      wait_popped(0, target - 3);
+      pulse_fe_reset(0.3 + step * 1.0);
+      drain_lanes();
+      if (pair == 7) begin
+        push_markers_all(frame);
+        entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+        push_idle_all(GAP_CYCLES);
+        wait_quiet(4000, "fe reset sweep");
+        frame++;
+      end
+    end
+
+    // Report which assertion times kept the word of lane 0
+    outcome = "";
+    for (int step = 0; step < 16; step++)
+      outcome = {outcome, swept[step].resolved ? $sformatf("%0d", swept[step].accepted) : "?"};
+    $display("resets: lane 0 word kept (1) or lost (0) for fe reset asserted -7.7 ns to +7.3 ns from its drive: %s",
+             outcome);
+  endtask
+
+  // Sweep the core reset over the crossing of one word per lane; the word must never appear afterwards
+  task automatic sweep_core_reset(int first_frame);
+    summary_expect entry;
+    $display("%0t resets: core reset swept over a lane word crossing", $time);
+    for (int step = 0; step < 16; step++) begin
+      longint target;
+      push_idle_all(4);
+      target = lane_popped[0] + longint'(lane_queue[0].size());
+      for (int lane = 0; lane < LANES; lane++)
+        push_raw(lane, event_word(2'b11, step % 16, 37 * step, (step + 5) % 16, 4095 - step));
+      push_idle_all(20);
+      wait_popped(0, target - 3);
+      #(0.3 + step * 1.0);
+      checks_on = 1'b0;
+      core_rst_n = 1'b0;
+      restart_models();
+      #(32.0 * core_period_ns + 0.1);
+      core_rst_n = 1'b1;
+      wait_core(8);
+      checks_on = 1'b1;
+      wait_core(300);
+      push_markers_all(first_frame + step);
+      entry = expect_summary(first_frame + step, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      wait_quiet(3000, "core reset sweep");
+    end
+  endtask
+
+  task automatic test_resets();
+    summary_expect entry;
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    reset_fe_in_traffic(1);
+    reset_core_in_traffic(2, 1'b0);
+    reset_core_in_traffic(3, 1'b1);
+    sweep_fe_reset(10);
+    sweep_core_reset(30);
+  endtask
+
+  // Start from a random state and run two frames at full load
+  task automatic test_random_start();
+    summary_expect entry;
+    for (int frame = 0; frame < 2; frame++) begin
+      push_frame_all(FRAME_WORDS, 100, 1'b1);
+      push_markers_all(frame);
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+    end
+    wait_quiet(6000, "random_start");
+  endtask
+
+  // Final accounting of dropped words
+  task automatic check_drops();
+    bit saturated[LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      saturated[lane] = 1'b0;
+      foreach (summary_log[i]) if (summary_log[i].received[8*lane +: 8] == 8'hFF) saturated[lane] = 1'b1;
+    end
+
+    // Compare the totals where no summary saturated
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!saturated[lane] && drops_reported[lane] != drops_expected[lane])
+        fail($sformatf("lane %0d: summaries report %0d dropped words, %0d words were lost", lane,
+                       drops_reported[lane], drops_expected[lane]));
+    end
+    foreach (all_groups[i]) begin
+      if (all_groups[i].counts_as_drop && !all_groups[i].resolved)
+        fail($sformatf("bench: a run of words on lane %0d was never resolved", all_groups[i].lane));
+    end
+    foreach (summary_log[i]) begin
+      if (summary_log[i].check_drops) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int expected;
+          expected = 0;
+          for (int j = 0; j < summary_log[i].drop_groups.size(); j++) begin
+            if (summary_log[i].drop_groups[j].lane == lane)
+              expected += summary_log[i].drop_groups[j].count - summary_log[i].drop_groups[j].accepted;
+          end
+          if (expected > 255) expected = 255;
+          if (int'(summary_log[i].received[8*lane +: 8]) != expected)
+            fail($sformatf("summary frame %0d lane %0d reports %0d dropped words, expected %0d",
+                           summary_log[i].frame, lane, summary_log[i].received[8*lane +: 8], expected));
+        end
+      end
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    real period;
+    $timeformat(-9, 1, " ns", 0);
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    fe_period_ns = 2.0 * core_period_ns;
+    fe_fast = (test_name == "fe_fast");
+    void'($urandom(seed));
+    fe_phase_ps = $urandom_range(int'(fe_period_ns * 1000.0) - 1);
+
+    // Unstitched scan inputs must not matter in functional mode
+    scan_in = {8'($urandom()), $urandom(), $urandom()};
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_popped[lane] = 0;
+      lane_enabled[lane] = 1'b1;
+      slice_model[lane] = new();
+      collecting[lane] = 1'b0;
+      collect_frame[lane] = 0;
+      collect_mask[lane] = '0;
+      collect_count[lane] = 0;
+      drops_reported[lane] = 0;
+      drops_expected[lane] = 0;
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        peak_time[lane][pixel] = $urandom_range(4095);
+        peak_width[lane][pixel] = $urandom_range(2, 60);
+      end
+    end
+    $display("%0t test %s seed %0d: core_clk %.3f ns, fe_clk %.3f ns at phase %0d ps", $time, test_name, seed,
+             core_period_ns, fe_period_ns, fe_phase_ps);
+    fork
+      run_core_clock();
+      run_fe_clock();
+    join_none
+
+    power_up(test_name == "random_start");
+    case (test_name)
+      "workload": test_workload(4);
+      "dp_stall": test_dp_stall();
+      "fe_fast": test_fe_fast();
+      "overflow": test_overflow();
+      "config": test_config();
+      "missing_marker": test_missing_marker();
+      "resets": test_resets();
+      "random_start": test_random_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_drops();
+    $display("%0t test %s: %0d records, %0d summaries, %0d errors", $time, test_name, records_seen, summaries_seen,
+             error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
