@@ -1,0 +1,24 @@
+# Tools of the flow
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 8
+
+# Synthesis takes its settings from the environment
+SYNTH_CMD = $(SYNTH) tools/synth.tcl
+
+# Show the cells, area and estimated slack from a synthesis log
+SYNTH_SUMMARY = grep -E '^Note: \[FLOW-04[02]\]'
+
+# The router runs a stage script and exits, with its thread count pinned
+PNR_CMD = $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit
+
+# Equivalence of a netlist against the RTL, with scan held off
+EQUIV_CMD = tools/equiv.sh
+
+# Pictures come from OpenROAD's own viewer, which reads DEF
+VIEWER_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS)
