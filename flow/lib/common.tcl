@@ -1,0 +1,242 @@
+# Common procedures of the layout flow
+
+proc flow_step {text} {
+  puts "flow: [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+# Kit and hardened-block views; a level's setup may name block_lefs and
+# block_libs (by corner) for the partitions it holds
+proc flow_read_kit {corner} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[info exists ::block_lefs]} {
+    foreach lef $::block_lefs {
+      read_lef $lef
+    }
+  }
+  flow_read_libs $corner
+}
+
+proc flow_read_libs {corner} {
+  global kit_libs
+  foreach lib [dict get $kit_libs $corner] {
+    read_liberty $lib
+  }
+  if {[info exists ::block_libs]} {
+    foreach lib [dict get $::block_libs $corner] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc flow_set_rc {} {
+  source $::rc_script
+  foreach {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+# Cells that repair must never pick: the platform's weak cells, SLVT
+# sequential cells and the smallest drive of each SLVT combinational family
+# (every SLVT cell of a family with one drive), so that the late kit update
+# finds nothing banned
+proc flow_dont_use_cells {} {
+  set barred {*x1p*_ASAP7* *xp*_ASAP7* *DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL DFFHQx4_* DFFLQx4_*}
+  set smallest [dict create]
+  foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if {![regexp {^(.+?)x([0-9]+)(p([0-9]+))?([A-Za-z]*)_ASAP7_75t_SL$} $name -> family whole - fraction suffix]} {
+      continue
+    }
+    set drive [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+    if {![dict exists $smallest $family] || $drive < [lindex [dict get $smallest $family] 0]} {
+      dict set smallest $family [list $drive $name]
+    } elseif {$drive == [lindex [dict get $smallest $family] 0]} {
+      dict set smallest $family [list $drive [concat [lrange [dict get $smallest $family] 1 end] $name]]
+    }
+  }
+  dict for {family entry} $smallest {
+    lappend barred {*}[lrange $entry 1 end]
+  }
+  return $barred
+}
+
+# Sum of instance areas by kind, in square micrometres
+proc flow_area_by_kind {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+      dict set area macros [expr {[dict get $area macros] + $size}]
+    } elseif {$type eq "CORE_WELLTAP" || $type eq "ENDCAP" || [string match ENDCAP* $type]} {
+      dict set area taps [expr {[dict get $area taps] + $size}]
+    } elseif {[string match *FILLER* [$master getName]] || [string match *DECAP* [$master getName]]} {
+      dict set area fill [expr {[dict get $area fill] + $size}]
+    } else {
+      dict set area cells [expr {[dict get $area cells] + $size}]
+    }
+  }
+  return $area
+}
+
+proc flow_core_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+}
+
+proc flow_utilization {} {
+  set area [flow_area_by_kind]
+  set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
+  return [expr {100.0 * $used / [flow_core_area]}]
+}
+
+# Stage figures, printed and written as name value lines
+proc flow_report_stage {stage file} {
+  set block [ord::get_db_block]
+  set area [flow_area_by_kind]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set figures [list \
+    stage $stage \
+    instances [llength [$block getInsts]] \
+    cells $cells \
+    slvt_pct [format %.2f [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]] \
+    cell_area_um2 [format %.1f [dict get $area cells]] \
+    macro_area_um2 [format %.1f [dict get $area macros]] \
+    core_area_um2 [format %.1f [flow_core_area]] \
+    utilization_pct [format %.2f [flow_utilization]]]
+  if {[llength [all_clocks]] > 0} {
+    # The timer answers in seconds
+    set wns [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]
+    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    lappend figures worst_setup_slack_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] \
+      wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] worst_hold_slack_ps [format %.1f $worst_hold]
+  }
+  set out [open $file w]
+  foreach {name value} $figures {
+    puts $out "$name $value"
+    puts "flow: $name $value"
+  }
+  close $out
+}
+
+# Constraints read with every query that finds nothing counted as a fault
+proc flow_read_sdc_strict {file} {
+  set ::flow_sdc_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query flow_inner_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [flow_inner_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::flow_sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename $query {}
+    rename flow_inner_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+  return $::flow_sdc_misses
+}
+
+# Registers right behind the given ports: flops that an input reaches, or
+# that drive an output, through buffers and inverters alone
+proc flow_port_registers {pattern} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+          if {!$outward} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} $master]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Keep the given instances inside a box (um); other cells may share it
+proc flow_region {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  flow_step "region $name holds [llength $insts] instances"
+}
+
+# Worst setup slack from each macro's outputs, into its inputs, and around
+# its own loop (an SRAM's read-modify-write), one line a macro
+proc flow_report_macro_paths {file} {
+  set out [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set line [$inst getName]
+    foreach {label options} [list from [list -from $outputs] into [list -to $inputs] loop [list -from $outputs -to $inputs]] {
+      set path [lindex [find_timing_paths {*}$options -path_delay max] 0]
+      if {$path eq ""} {
+        append line " $label none"
+      } else {
+        append line " $label [format %.1f [get_property $path slack]]"
+      }
+    }
+    puts $out $line
+  }
+  close $out
+}

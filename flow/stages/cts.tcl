@@ -1,0 +1,48 @@
+# Clock tree stage
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+set out $::env(BUILD_DIR)
+
+# Time the slow and the fast corner together, for setup and hold
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [dict get $kit_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  if {[info exists block_libs]} {
+    foreach lib [dict get $block_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+read_db $out/4_place.odb
+read_sdc $::env(SDC_FILE)
+flow_set_rc
+set_dont_use [flow_dont_use_cells]
+
+source $::env(FLOW_DIR)/$::env(LEVEL)/clock.tcl
+
+# Read the constraints again now that the tree is built, so that port delays
+# count from the clock's real arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair hold with room for the SRAM inputs, then setup
+flow_step "cts: hold repair"
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $out/5_cts_skew.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/5_cts_hold.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/5_cts_setup.txt
+flow_report_stage cts $out/5_cts.txt
+write_db $out/5_cts.odb
+write_def $out/5_cts.def
