@@ -1,0 +1,45 @@
+include = "signoff/qhe_slice.limits.toml"
+design = "designs/qhe_slice.json"
+
+[files]
+synth = "build/qhe_slice/1_synth.v"
+def = "build/qhe_slice/7_final.def"
+gds = "build/qhe_slice/7_final.gds"
+
+# Memories, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/qhe_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/qhe_slice.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Port budgets of the slice, flop to flop across the top
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
