@@ -30,10 +30,13 @@ set step_y 8.640
 proc on_step {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
+proc below_step {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
 
 # Lay out the die from the slices: south strip, south row (0 to 3, west to
-# east), band, north row (4 to 7), north strip, and 12 um channels between
-# the columns
+# east), band, north row (4 to 7), north strip, and channels of at most
+# 12 um between the columns
 set edge_margin 3.0
 set strip 8.0
 set band 60.0
@@ -42,7 +45,7 @@ set column_x {}
 set x [on_step $edge_margin $step_x]
 for {set column 0} {$column < 4} {incr column} {
   lappend column_x $x
-  set x [on_step [expr {$x + $slice_width + $channel}] $step_x]
+  set x [below_step [expr {$x + $slice_width + $channel}] $step_x]
 }
 set die_width [on_step [expr {[lindex $column_x 3] + $slice_width + $edge_margin}] $step_x]
 set south_y [on_step $strip $step_y]
