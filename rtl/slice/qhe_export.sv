@@ -111,29 +111,20 @@ module qhe_export
   end
 
   // Output register handshake
-  // res_ready is seen a cycle late, so a beat is shown for one cycle and shown again only once it is known
-  // not to have been taken. A record therefore needs at least four cycles.
+  // A beat stays on res_data with res_valid high until it is taken. res_ready only loads the output
+  // register and moves the record pointers, so its path from the port ends at flops of this register.
   logic         res_valid_q;
-  logic         res_ready_q;
-  logic         shown_q;
-  logic         out_full_q;
   logic         tail_beat_q;
   logic [127:0] res_data_q;
   logic [4:0]   started_q;
   logic         taken;
   logic         load;
   logic         head_load;
-  logic         out_full_next;
 
-  always_ff @(posedge core_clk) begin
-    res_ready_q <= res_ready;
-  end
-
-  assign taken         = shown_q & res_ready_q;
-  assign load          = (~out_full_q | taken) & (used_q != '0);
-  assign head_load     = load & ~tail_beat_q;
-  assign pop           = load & tail_beat_q;
-  assign out_full_next = load | (out_full_q & ~taken);
+  assign taken     = res_valid_q & res_ready;
+  assign load      = (~res_valid_q | taken) & (used_q != '0);
+  assign head_load = load & ~tail_beat_q;
+  assign pop       = load & tail_beat_q;
 
   // Beats of the head record
   logic [179:0] head_edges;
@@ -170,9 +161,7 @@ module qhe_export
       used_q      <= '0;
       started_q   <= 5'd16;
       tail_beat_q <= 1'b0;
-      out_full_q  <= 1'b0;
       res_valid_q <= 1'b0;
-      shown_q     <= 1'b0;
     end else begin
       if (issue_marker) begin
         written_q <= '0;
@@ -188,15 +177,13 @@ module qhe_export
       tail_q      <= tail_q + POINTER'(push);
       used_q      <= used_q + (POINTER+1)'(push) - (POINTER+1)'(pop);
       tail_beat_q <= tail_beat_q ^ load;
-      out_full_q  <= out_full_next;
-      res_valid_q <= out_full_next & ~res_valid_q;
-      shown_q     <= res_valid_q;
+      res_valid_q <= load | (res_valid_q & ~taken);
     end
   end
 
   assign res_valid   = res_valid_q;
   assign res_data    = res_data_q;
-  assign export_done = (started_q == 5'd16) & (used_q == '0) & ~out_full_q;
+  assign export_done = (started_q == 5'd16) & (used_q == '0) & ~res_valid_q;
   assign reads_idle  = ~pending;
 
 endmodule
