@@ -11,27 +11,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fe_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fe_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "qhe_engine_tb",
-    "files": ["model/qhe_model_pkg.sv", "tb/engine/qhe_engine_tb.sv"],
+    "files": [
+      "model/qhe_model_pkg.sv",
+      "tb/engine/qhe_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=dp_stall", "+test=fe_fast", "+test=overflow", "+test=config",
-                 "+test=missing_marker", "+test=resets", "+test=random_start"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dp_stall",
+      "+test=fe_fast",
+      "+test=overflow",
+      "+test=config",
+      "+test=missing_marker",
+      "+test=resets",
+      "+test=random_start +seed=5 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qhe_model_pkg.sv",
-  "macros": ["qhe_slice", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "qhe_slice",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qhe_engine/setup.tcl", "sdc": ["sdc/qhe_engine.func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qhe_engine/setup.tcl",
+    "sdc": [
+      "sdc/qhe_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,23 +10,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "qhe_slice_tb",
-    "files": ["model/qhe_model_pkg.sv", "tb/slice/qhe_slice_bench.sv", "tb/slice/qhe_slice_tb.sv"],
+    "files": [
+      "model/qhe_model_pkg.sv",
+      "tb/slice/qhe_slice_bench.sv",
+      "tb/slice/qhe_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=one_bank_tail", "+test=narrow_peak", "+test=saturate", "+test=config",
-                 "+test=res_stall", "+test=resets", "+test=random"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_bank_tail +seed=2",
+      "+test=narrow_peak +seed=3",
+      "+test=saturate +seed=4",
+      "+test=config +seed=5",
+      "+test=res_stall +seed=6",
+      "+test=resets +seed=7",
+      "+test=random +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qhe_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qhe_slice/setup.tcl", "sdc": ["sdc/qhe_slice.func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qhe_slice/setup.tcl",
+    "sdc": [
+      "sdc/qhe_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
