@@ -4,7 +4,7 @@ Petunia-QHE integration notes
 Petunia-QHE (``qhe_engine``) is one of the four histogram engines on the
 receiver's logic die. It takes eight timestamp lanes from the front-end die on
 its south edge and sends edge sets, totals and frame summaries to the depth
-processor on its north edge. The die block is 690 x 340 um. These notes say
+processor on its north edge. The die block is 763.78 x 388.80 um. These notes say
 what you must provide around it. Port and register behaviour is in the
 Interface specification, and the structure in the Design plan.
 

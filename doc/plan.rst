@@ -369,8 +369,11 @@ forces every gate open.
 Floorplan
 ---------
 
-The die is 690 x 340 um, with the origin at its south-west corner. The slices
-set its size.
+The die is 763.78 x 388.80 um (1.96:1), with the origin at its south-west
+corner. The slices set its size: each slice outline is 181.44 x 151.20 um
+(core 177.12 x 146.88 um). Slice origins lie on a 1.728 x 8.64 um step, a
+common multiple of the track pitches and the rows, so that the slices' tracks
+and straps line up with the top's in either orientation.
 
 .. list-table::
    :header-rows: 1
@@ -381,57 +384,60 @@ set its size.
      - y (um)
      - Contents
    * - south strip
-     - 0 to 690
-     - 0 to 8
+     - 0 to 763.78
+     - 0 to 8.64
      - lane pins and buffers, ``fe_clk`` input registers, clock and reset
        pins at the centre
    * - south row, slices 0 to 3 (MX)
-     - 3, 177, 351, 525, each 162 wide
-     - 8 to 139
+     - 3.46, 195.26, 387.07, 578.88, each 181.44 wide
+     - 8.64 to 159.84
      -
    * - band
-     - 0 to 690
-     - 139 to 201
+     - 0 to 763.78
+     - 159.84 to 224.64
      - FIFOs, parsers, top register, collector, reset distribution, clock
        trunks, TSV field
    * - north row, slices 4 to 7 (R0)
      - as the south row
-     - 201 to 332
+     - 224.64 to 375.84
      -
    * - north strip
-     - 0 to 690
-     - 332 to 340
+     - 0 to 763.78
+     - 375.84 to 388.80
      - output stage, ``dp_`` pins at the centre
    * - channels
-     - 165 to 177, 339 to 351, 513 to 525
+     - 10.37 wide, east of each of the first three columns
      - both rows
      - repeaters only
    * - TSV field
-     - 210 to 250
-     - 150 to 190
+     - 234.59 to 274.59
+     - 174.40 to 214.40
      - none
    * - TSV blockage with 2 um halo
-     - 208 to 252
-     - 148 to 192
+     - 232.59 to 276.59
+     - 172.40 to 216.40
      - none, and no routing on M1 to M7
 
-The field is centred a third of the way in from the west edge (x = 230) and at
-half height (y = 170), inside the band above slice 1. Its halo leaves 9 um of
-band above and below it. The band is not a plain channel, since it holds the
-top's logic, and the plain channels between partitions are 12 um.
+The field is centred a third of the way in from the west edge
+(x = 254.6) and at half height (y = 194.4), inside the band above slice 1.
+Its halo leaves 8.24 um of band above and below it. The band is not a plain
+channel, since it holds the top's logic, and the plain channels between
+partitions are 10.37 um, within the 12 um limit.
 
 Every slice has all its pins in the eastern half of the edge that faces the
 band. The north row uses the slice as drawn, with its pin edge south,
 and the south row mirrors it about the x axis (MX), so its pin edge faces
-north. Slice 1's pins lie east of x = 258, clear of the halo. Lane pins sit on the
+north. Slice 1's pins lie east of x = 286, clear of the halo, which ends at x = 276.6. Lane pins sit on the
 south edge in front of their own column (lanes i and i+4 in front of column i),
 so a lane runs north on M7 over the south row, or in a channel, into the band
-and its FIFO. ``scan_en`` and ``scan_in`` are on the west edge and
-``scan_out`` on the east edge.
+and its FIFO. The scan pins of slice s (``scan_in`` and ``scan_out`` bits 8s to 8s+7) sit
+on the die edge next to that slice, in the eastern half of its column, so the
+scan paths through the slices stay short. ``scan_en``, the top's own chains,
+the clocks and the resets sit at the south centre.
 
 Inside the slice, as drawn, the eight bank macros stand as four tiles of two,
 one tile per bank. In each tile set A is mirrored (MY, pins east) and set B is
-as drawn (R0, pins west), so both pin edges face a channel of about 20 um that
+as drawn (R0, pins west), so both pin edges face a channel of 25.6 um that
 holds the bank unit and its scan lane, and the read-modify-write path stays
 within a few micrometres of the SRAM pins. Three tiles stand back to back along
 the north edge, flush with it, and the fourth sits in the south-west corner.
@@ -444,10 +450,7 @@ south row the same macros appear at the top as R180 (set A) and MX (set B and
 the edge table).
 
 The slice floorplan leaves 2.16 um between the core and the outline for the
-edge pins, so each slice outline is about 4 um wider and taller than its core.
-The coordinates above are the plan's for a 162 x 131 um core and are rescaled
-with the die once the first synthesis has set the slice size. The TSV field
-stays centred at a third of the die width and half its height.
+edge pins, so each slice outline is 4.32 um wider and taller than its core.
 
 Layers and power
 ----------------
@@ -479,9 +482,11 @@ the placed scan netlist before repair. The macros take 8 x 16.72 x 42.0 +
 flops at 0.36 um2 (2,330 um2) and about 20,600 other cells at about 0.07 um2
 (1,440 um2), and taps add about 100 um2, so the placed area is about
 11,040 um2. At 52% the core is about 21,240 um2, which gives 162 x 131 um
-(21,222 um2). The die is then 4 x 162 + 3 x 12 + 2 x 3 = 690 um wide and
-2 x 8 + 2 x 131 + 62 = 340 um tall, an aspect of 2.03. The cell count, and with
-it the outline, is set at the first synthesis, before the outline is frozen.
+(21,222 um2). That was the plan's estimate. The first synthesis of the slice
+at two scan lanes gave 42,259 cells with 5,602 registers and 5,846 um2 of
+cells as scan flops, so at 52% with the macros the core is 26,015 um2, or
+177.12 x 146.88 um at the plan's aspect, and the die follows at
+763.78 x 388.80 um.
 
 The top's 13,000 cells take only a small part of the band and strips. The band
 height is set by the TSV field and the routing around it, not by cell area.
@@ -642,12 +647,40 @@ and the project's own scripts report them on every layout.
 * Clock-pin slew is at most 54 ps at the typical corner, because 8 to 12% more
   load brings it to the sign-off limit of 60 ps (60 / 1.12 = 54).
 
-Figures set at the first synthesis
-----------------------------------
+First synthesis results
+-----------------------
 
-These numbers are the plan's and are replaced by the first synthesis results:
-the cell counts (27,000 per slice and 13,000 at the top), the scan flop
-counts and chain lengths, the slice outline and the die size that follow from
-them, and the value of ``SCAN_LANES`` (planned 4, 2 accepted). The engine's
-``FIGURE events_per_cycle`` and the slice's figures come from the benches'
-workload runs.
+The first synthesis, at the slow corner with the LVT libraries, replaced the
+plan's estimates as follows. ``SCAN_LANES`` is 2, the value whose cell count
+comes nearest the 27,000 estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - First synthesis
+   * - slice cells at ``SCAN_LANES`` = 4
+     - 27,000
+     - 68,103
+   * - slice cells at ``SCAN_LANES`` = 2
+     -
+     - 42,259
+   * - slice registers (scan flops)
+     - 6,400
+     - 5,602, in 8 chains of at most 701
+   * - top cells without slices
+     - 13,000
+     - 19,211, with 9,063 registers in 72 chains of at most 1,300
+   * - slice core
+     - 162 x 131 um
+     - 177.12 x 146.88 um
+   * - die
+     - 690 x 340 um
+     - 763.78 x 388.80 um
+
+Each scan lane carries its own threshold count, edge placement, clamp and shift
+derivation for 15 edges, which the estimate did not count. The top holds a
+128-bit hold register at each collector input, because ready is registered
+over long wires. The engine's ``FIGURE events_per_cycle`` and the slice's
+figures come from the benches' workload runs.
