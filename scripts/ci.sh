@@ -41,9 +41,9 @@ require() {
   "$@"
 }
 
-# Design and bench of each level
-step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench -j "$jobs"
-step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench -j "$jobs"
+# Design, bench and mutants of each level
+step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,mutants -j "$jobs"
+step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,mutants -j "$jobs"
 
 # Slice through global placement, with the flow's own checks
 step flow "$make_command" ci-flow
