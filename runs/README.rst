@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit
+named, with 8 layout threads and 4 synthesis threads. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with the functional constraints: scan flops, clock
+gates, 5% OCV, 10% on the SRAMs and the specified uncertainty, ideal clocks
+before the clock tree. Setup and hold figures rest on the typical-only SRAM
+views and are estimates. Overflow is the global placer's final density
+overflow; no run has reached global routing or DRC yet, so those columns are
+empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 9 9 9 9 8 12 10 13
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cells
+     - Area (um2)
+     - Record
+   * - slice-4lanes
+     - slice
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - 68,103
+     - \-
+     - `Scan lanes <scan_lanes.rst>`_
+   * - slice-1
+     - slice
+     - placement
+     - 0 (+76.8)
+     - 0
+     - +7.7
+     - \-
+     - 43,913
+     - 26,015 core
+     - `Slice placement <slice_placement.rst>`_
+   * - engine-1
+     - top
+     - placement
+     - -7.5
+     - -10.0
+     - +6.6
+     - \-
+     - 22,632
+     - 294,638 core
+     - `Top placement <engine_placement.rst>`_
+   * - engine-2
+     - top
+     - placement
+     - 0 (+9.1)
+     - 0
+     - +8.8
+     - \-
+     - 22,645
+     - 294,638 core
+     - `Top placement <engine_placement.rst>`_
+   * - engine-3
+     - top
+     - placement
+     - 0 (+20.3)
+     - 0
+     - +4.9
+     - 0.093
+     - 22,664
+     - 292,634 core
+     - `Top placement <engine_placement.rst>`_
+
+   * - slice-2
+     - slice
+     - placement
+     - 0 (+49.8)
+     - 0
+     - +10.1
+     - 0.100
+     - 43,402
+     - 26,015 core
+     - `Slice placement <slice_placement.rst>`_
+   * - engine-4
+     - top
+     - placement
+     - 0 (+11.0)
+     - 0
+     - +12.5
+     - 0.099
+     - 22,667
+     - 292,634 core
+     - `Top placement <engine_placement.rst>`_
+
+A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
+follows in brackets.
