@@ -5,8 +5,10 @@ The plan was reviewed before any design work by readers who saw only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. Every fix below is part of the Design plan and the
 Interface specification. The last column names the bench run (``+test=NAME``
-of the slice or engine bench) or the layout check that checks each row. None of
-these runs has been made yet.
+of the slice or engine bench) or the layout check that checks each row, with
+its result where it has run. Bench results are from the sign-off bench check
+at two scan lanes; layout results from the placed databases of runs slice-2
+and engine-4.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ these runs has been made yet.
      - No drain. The queues freeze at the marker, each scan lane adds the
        frozen increments of a word as it reads it, and the entries are then
        discarded.
-     - slice ``+test=one_bank_tail`` (worst-frame
-       ``edge_update_cycles``), and the locked edge-update slack goal
+     - slice ``+test=one_bank_tail``: passes, worst update 526 cycles
+       against 540, so the locked edge-update slack goal has 14 cycles
    * - R2
      - With two scan lanes and ``dp_ready`` high, export after the update runs
        to about 800 cycles while events return at 600. About 12 edge-table
@@ -37,9 +39,9 @@ these runs has been made yet.
      - Export reads each new set as soon as it is written, while the binner is
        stopped. After the update the binner has priority, and a marker waits
        for the previous export.
-     - engine ``+test=workload`` (no drops, record timing), slice
-       ``+test=workload`` built with ``SCAN_LANES`` = 2, engine
-       ``+test=dp_stall``
+     - engine ``+test=workload``: passes with no drops at 8.000 events a
+       cycle, with the slice built at ``SCAN_LANES`` = 2; engine
+       ``+test=dp_stall``: passes
    * - R3
      - A return about 4 ticks wide at t = 1000 puts every event of the
        reset set into bin 62, and all 15 edges land on one timestamp. The
@@ -47,8 +49,8 @@ these runs has been made yet.
      - high
      - Crossings in one bin are spread over the bin's timestamp range, and
        every set is strictly increasing.
-     - slice ``+test=narrow_peak`` (the worked examples of the Interface
-       specification)
+     - slice ``+test=narrow_peak``: passes, with the worked examples of the
+       Interface specification checked as literal edges
    * - R4
      - T = 200,000 with 150,000 events in one bin. The bin saturates, the
        running sum ends at 115,352, thresholds up to 187,500 never cross, and
@@ -56,7 +58,7 @@ these runs has been made yet.
      - high
      - Thresholds come from the stored total S, which leaves out the
        increments lost to saturation. The record keeps T.
-     - slice ``+test=saturate``
+     - slice ``+test=saturate``: passes
    * - R5
      - ``fe_clk`` 50 ppm above half of ``core_clk``. A full lane gains a word
        every 40 us and its spare FIFO words are gone after about 100 us.
@@ -66,7 +68,8 @@ these runs has been made yet.
        configuration words go in the frame gap. Drops are counted and
        reported.
      - engine ``+test=workload`` at the exact ratio with no drops, engine
-       ``+test=fe_fast`` (100 ppm fast, drop count against the model)
+       ``+test=fe_fast`` (100 ppm fast, drop count against the words lost):
+       both pass
    * - R6
      - A path between SLVT scan flops at 20 ps slack loses 20.1 ps when the
        update forces both flops to LVT, before the capacitance rise. 45
@@ -77,15 +80,16 @@ these runs has been made yet.
        held to at most 5% of instances in the banned classes, at least 20 ps
        of setup slack at SS, and at most 54 ps of clock-pin slew at the typical
        corner.
-     - the layout target check on every layout, and a dry run of the update's
-       ban list on the frozen databases
+     - the layout target check on every layout: 0% banned classes at both
+       levels, worst setup +49.8 ps (slice) and +11.0 ps (top, under the 20 ps
+       rule, so open); the dry run of the ban list is not run yet
    * - R7
      - A drop flag on the next stored FIFO word tells that words were lost,
        not how many.
      - low
      - A 16-bit drop counter per lane in ``fe_clk``, passed to ``core_clk`` as
        a Gray code.
-     - engine ``+test=overflow`` (reported count exact)
+     - engine ``+test=overflow``: passes with the reported count exact
    * - R8
      - About 350 to 400 nets pass the TSV field through about 410 M4 and M6
        tracks in two 6 um gaps.
@@ -93,20 +97,21 @@ these runs has been made yet.
      - The band leaves 9 um above and below the field's halo, and the
        collector merges slices 0 and 4 west of the field.
      - the top's global-route congestion report, with no overflow beside the
-       field
+       field: not run yet (the top reaches placement; 8.24 um of band remain
+       above and below the halo)
    * - R9
      - The port-register skew rule reads "5% or 30 ps", and a 50 ps target
        fails the stricter reading.
      - low
      - Port registers are kept within 30 ps of their clock's mean arrival.
-     - the sign-off clock check at every corner
+     - the sign-off clock check at every corner: not run yet (no clock tree)
 
 Further cases
 -------------
 
 These cases were found later by reading the plan against the requirements.
-Each is settled in the Interface specification and the Design plan, and none
-is built yet.
+Each is settled in the Interface specification and the Design plan and built
+in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +135,9 @@ is built yet.
        still run. Slots are named as they are when the commit takes effect,
        after the swap. A dropped configuration word is flagged in the summary.
        A commit waits until export has read every new set written so far.
-     - slice ``+test=config_gap``, engine ``+test=workload``
+     - slice ``+test=config`` (commits in traffic and in the gap, a word
+       queued behind a marker) and engine ``+test=config`` (slice
+       configuration 300 ns after the markers): both pass
    * - C2
      - One lost frame-end marker blocks the summary for good. ``fe_rst_n``
        alone empties lane 7's FIFO with its marker, so slice 7 never closes
@@ -141,8 +148,10 @@ is built yet.
        another frame is done with F and flagged missing. Dropped markers are
        flagged, and records that arrive ahead of a summary are noted for the
        next frame.
-     - engine ``+test=resets`` (``fe_rst_n`` alone with a marker in a FIFO),
-       engine ``+test=dp_stall``, engine ``+test=lane_enable``
+     - engine ``+test=missing_marker`` (a marker lost to ``fe_rst_n``, slice
+       flagged missing), engine ``+test=config`` (a disabled lane not waited
+       for), engine ``+test=dp_stall``: all pass. A slice two or more frames
+       ahead is flagged missing for the frame between, which stays open
    * - C3
      - Bins 0 and 200 are saturated and two more events for bin 200 are
        queued at the marker. Whether edge 8 crosses in bin 0 or bin 200
@@ -152,7 +161,8 @@ is built yet.
        thresholds are set and takes the headroom of each count. S is the
        stored total plus the net increments of the frozen entries, which
        depends only on the frame's events. The probe is in the update budget.
-     - slice ``+test=saturate``
+     - slice ``+test=saturate`` (two saturated bins with events queued at the
+       marker): passes
    * - C4
      - All events at t = 4095. In the second frame the 15 crossings share a
        bin one timestamp wide, so spreading gives 15 equal edges, and adding
@@ -161,7 +171,7 @@ is built yet.
      - Edge k = min(max(candidate k, edge k-1 + 1), 4080 + k) with edge 0 =
        0, and each candidate is clipped to its bin's range within the
        segment. The set settles at 4081 to 4095.
-     - slice ``+test=narrow_peak``
+     - slice ``+test=narrow_peak`` (the 4095 and 0 clamps): passes
    * - C5
      - A frame ends with events to distinct words of one bank. About seven
        events inside the slice wait for queue room and take about 14 cycles to
@@ -171,4 +181,38 @@ is built yet.
        every event inside the slice enters its queue without waiting. The
        marker needs no credits, the bound counts from its acceptance, and the
        bench reports any wait ahead of acceptance separately.
-     - slice ``+test=one_bank_tail``
+     - slice ``+test=one_bank_tail``: passes, update 526 of 540 cycles from
+       the marker's arrival
+
+Weaknesses found while building
+-------------------------------
+
+These are open and not yet answered by a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Case
+     - Severity
+     - Figure and state
+   * - Credits count the events in the binner pipeline as well as the queue,
+       so a queue of 8 holds fewer queued events than the plan's stall model
+       assumed.
+     - medium
+     - A cycle model of one bank gives about 6.5e-6 stalls per event with
+       five events in flight, against about 7e-8 with one. A frame of about
+       10^6 events per slice at full load could then drop lane words. Adding
+       queue entries for the events in flight would restore the plan's rate
+       but lengthens the probe of frozen entries in the update budget. Not
+       measured on the RTL.
+   * - A slice two or more frames ahead of the pending frame is flagged
+       missing for the frame between.
+     - low
+     - Needs a lane at least a whole frame ahead of another; stated in the
+       Interface specification, not tested.
+   * - The slice is 42,350 cells against the 27,000 estimate, the top 19,211
+       against 13,000.
+     - low
+     - Recorded in the run records; sharing the edge clamp between the scan
+       lanes would save about 2,900 cells a lane and is not built.
