@@ -34,7 +34,10 @@ SYNTH_LIBS := $(foreach family,SIMPLE INVBUF AO OA SEQ,$(wildcard $(KIT_LIBS)/as
 # Layout netlists may also hold SLVT combinational cells from repair
 LAYOUT_LIBS := $(SYNTH_LIBS) $(foreach family,SIMPLE INVBUF AO OA,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(family)_SLVT_SS_nldm_*.lib*))
 
-FLOW_SCRIPTS := flow/kit.tcl $(wildcard flow/lib/*.tcl) $(wildcard flow/$(LEVEL)/*.tcl)
+# Scripts that every layout stage reads; the clock, routing and finishing
+# files count for the stages from the clock tree on
+LATE_SCRIPTS := flow/lib/corners.tcl $(wildcard flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl)
+FLOW_SCRIPTS := flow/kit.tcl $(filter-out $(LATE_SCRIPTS),$(wildcard flow/lib/*.tcl) $(wildcard flow/$(LEVEL)/*.tcl))
 
 export PLATFORM_DIR LEVEL LAYOUT_THREADS
 export FLOW_DIR := $(CURDIR)/flow
@@ -46,13 +49,17 @@ export SLICE_VIEWS := $(BUILD)/qhe_slice/views
 VIEW_FILES := $(SLICE_VIEWS)/qhe_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEWS)/qhe_slice_$(corner).lib)
 LEVEL_VIEWS_qhe_engine := $(VIEW_FILES)
 
-.PHONY: synth floorplan gplace place cts views check ci-flow equiv picture clean FORCE
+.PHONY: synth floorplan gplace place cts groute route final gds views check ci-flow equiv picture clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 gplace: $(B)/3_gplace.odb
 place: $(B)/4_place.odb
 cts: $(B)/5_cts.odb
+groute: $(B)/6_groute.odb
+route: $(B)/6_route.odb
+final: $(B)/7_final.odb
+gds: $(B)/7_final.gds
 check: $(B)/3_gplace_check.txt
 
 # Write a stage's input stamp: a hash of the inputs' content and settings,
@@ -101,11 +108,62 @@ $(B)/4_place.odb: $(B)/4_place.inputs
 	$(call run_layout,4_place,place)
 
 $(B)/5_cts.inputs: $(B)/4_place.odb FORCE
-	$(call stamp,$(B)/4_place.odb $(SDC) $(FLOW_SCRIPTS) flow/stages/cts.tcl,$(LAYOUT_THREADS))
+	$(call stamp,$(B)/4_place.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/cts.tcl,$(LAYOUT_THREADS))
 
 $(B)/5_cts.odb: $(B)/5_cts.inputs
 	@echo "make: clock tree of $(LEVEL)"
 	$(call run_layout,5_cts,cts)
+
+# Global routing stops on overflow, so that a crowded layout is judged before
+# the long detailed route
+$(B)/6_groute.inputs: $(B)/5_cts.odb FORCE
+	$(call stamp,$(B)/5_cts.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/groute.tcl,$(LAYOUT_THREADS))
+
+$(B)/6_groute.odb: $(B)/6_groute.inputs
+	@echo "make: global routing of $(LEVEL)"
+	$(call run_layout,6_groute,groute)
+
+$(B)/6_route.inputs: $(B)/6_groute.odb FORCE
+	$(call stamp,$(B)/6_groute.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/route.tcl,$(LAYOUT_THREADS))
+
+$(B)/6_route.odb: $(B)/6_route.inputs
+	@echo "make: detailed routing of $(LEVEL)"
+	$(call run_layout,6_route,route)
+
+# Fill, final checks, and the database, DEF and netlist of the finished layout
+$(B)/7_final.inputs: $(B)/6_route.odb FORCE
+	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/final.tcl,$(LAYOUT_THREADS))
+
+$(B)/7_final.odb: $(B)/7_final.inputs
+	@echo "make: final layout of $(LEVEL)"
+	$(call run_layout,7_final,final)
+
+$(B)/7_final.def $(B)/7_final.v: $(B)/7_final.odb
+
+# Stream the final DEF to GDS with the flow's own merge script: the kit's cell
+# layouts go into the DEF's cells, and the SRAMs, of which the kit holds only
+# abstracts, stay empty cells. The pin shapes are then drawn on their metal
+# layers too, so that wires of the level above end on metal.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS := fakeram.*
+
+$(B)/7_final_gds.inputs: $(B)/7_final.def FORCE
+	$(call stamp,$(B)/7_final.def $(KIT_LEFS) $(KIT_GDS) tools/gds_pins.py tools/tools.mk,$(LEVEL) $(EMPTY_CELLS))
+
+$(B)/7_final.gds: $(B)/7_final_gds.inputs
+	@echo "make: GDS of $(LEVEL)"
+	$(LAYOUT_TECH_CMD) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(B)/7_final.lyt \
+	  --lef-files $(KIT_LEFS) --reference-dir $(B)
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' $(STREAM_CMD) -rd design_name=$(LEVEL) -rd in_def=$(B)/7_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(B)/7_final.lyt \
+	  -rd out_file=$(B)/7_final_merged.gds -r $(STREAM_MERGE) > $(B)/7_final_gds.log 2>&1 \
+	  || { grep -E 'ERROR|rror' $(B)/7_final_gds.log; exit 1; }
+	$(STREAM_CMD) -rd in_file=$(B)/7_final_merged.gds -rd out_file=$@ -r tools/gds_pins.py >> $(B)/7_final_gds.log 2>&1 \
+	  || { tail -5 $(B)/7_final_gds.log; exit 1; }
+	@grep -E '^(gds|\[ERROR|\[WARNING)' $(B)/7_final_gds.log || true
 
 # Constraints, macros and supplies of the placed design
 $(B)/3_gplace_check.inputs: $(B)/3_gplace.odb FORCE
@@ -115,14 +173,14 @@ $(B)/3_gplace_check.txt: $(B)/3_gplace_check.inputs
 	@echo "make: checks of $(LEVEL) after global placement"
 	CHECK_STAGE=3_gplace $(call run_layout,3_gplace_check,check)
 
-# Abstract and timing views of the placed slice, one session a corner; the
-# top's clock tree needs them from the slice's own tree (VIEW_STAGE=5_cts)
-VIEW_STAGE ?= 4_place
+# Abstract and timing views of the slice, one session a corner, from the
+# finished layout (VIEW_STAGE=4_place or 5_cts gives early views for the top)
+VIEW_STAGE ?= 7_final
 VIEWS := $(SLICE_VIEWS)
 views: $(VIEW_FILES)
 
 $(VIEWS)/views.inputs: FORCE
-	$(call stamp,$(BUILD)/qhe_slice/$(VIEW_STAGE).odb $(SDC_qhe_slice) flow/kit.tcl flow/lib/common.tcl flow/qhe_slice/setup.tcl flow/stages/views.tcl,$(VIEW_STAGE))
+	$(call stamp,$(BUILD)/qhe_slice/$(VIEW_STAGE).odb $(SDC_qhe_slice) flow/kit.tcl flow/lib/common.tcl flow/lib/corners.tcl flow/qhe_slice/setup.tcl flow/stages/views.tcl,$(VIEW_STAGE))
 
 $(VIEWS)/qhe_slice.lef: $(VIEWS)/views.inputs
 	VIEW=lef VIEW_STAGE=$(VIEW_STAGE) BUILD_DIR=$(BUILD)/qhe_slice LEVEL=qhe_slice $(PNR_CMD) -log $(VIEWS)/lef.log flow/stages/views.tcl > /dev/null
@@ -166,3 +224,14 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Self-test of the reference model against the specification's worked examples
+.PHONY: model-test
+MODEL_TEST_DIR := $(BUILD)/model_test
+model-test:
+	@mkdir -p $(MODEL_TEST_DIR)
+	verilator --binary --timing -Wno-fatal --top-module qhe_model_selftest -Mdir $(MODEL_TEST_DIR) \
+	  model/qhe_model_pkg.sv tests/model/qhe_model_selftest.sv -o selftest > $(MODEL_TEST_DIR)/build.log 2>&1
+	$(MODEL_TEST_DIR)/selftest > $(MODEL_TEST_DIR)/selftest.log
+	@grep -E '^(ok|FAIL)' $(MODEL_TEST_DIR)/selftest.log | grep -c '^ok' | sed 's/$$/ model checks passed/'
+	@grep -q '^MODEL PASS' $(MODEL_TEST_DIR)/selftest.log

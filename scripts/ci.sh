@@ -41,6 +41,9 @@ require() {
   "$@"
 }
 
+# Reference model against the worked examples
+step model "$make_command" model-test
+
 # Design, bench and mutants of each level
 step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,mutants -j "$jobs"
 step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,mutants -j "$jobs"
