@@ -44,9 +44,9 @@ require() {
 # Reference model against the worked examples
 step model "$make_command" model-test
 
-# Design, bench and mutants of each level
-step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,mutants -j "$jobs"
-step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,mutants -j "$jobs"
+# Design, bench, coverage and mutants of each level
+step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs"
+step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs"
 
 # Slice through global placement, with the flow's own checks
 step flow "$make_command" ci-flow
