@@ -19,6 +19,3 @@ PNR_CMD = $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit
 
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIV_CMD = tools/equiv.sh
-
-# Pictures come from OpenROAD's own viewer, which reads DEF
-VIEWER_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS)
