@@ -2,6 +2,15 @@
 
 include tools/tools.mk
 
+# Pictures come from OpenROAD's own viewer, which reads DEF
+VIEWER_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# Layouts are streamed to GDS by KLayout, with the flow's own merge script
+# and a technology file that it writes from the platform's template
+STREAM_CMD = klayout -zz
+STREAM_MERGE = $(FLOW_HOME)/util/def2stream.py
+LAYOUT_TECH_CMD = python3 $(FLOW_HOME)/util/generate_klayout_tech.py
+
 LEVEL ?= qhe_slice
 BUILD ?= build
 B := $(BUILD)/$(LEVEL)
@@ -151,7 +160,7 @@ KIT_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gd
 EMPTY_CELLS := fakeram.*
 
 $(B)/7_final_gds.inputs: $(B)/7_final.def FORCE
-	$(call stamp,$(B)/7_final.def $(KIT_LEFS) $(KIT_GDS) tools/gds_pins.py tools/tools.mk,$(LEVEL) $(EMPTY_CELLS))
+	$(call stamp,$(B)/7_final.def $(KIT_LEFS) $(KIT_GDS) flow/lib/gds_pins.py tools/tools.mk,$(LEVEL) $(EMPTY_CELLS))
 
 $(B)/7_final.gds: $(B)/7_final_gds.inputs
 	@echo "make: GDS of $(LEVEL)"
@@ -161,7 +170,7 @@ $(B)/7_final.gds: $(B)/7_final_gds.inputs
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(B)/7_final.lyt \
 	  -rd out_file=$(B)/7_final_merged.gds -r $(STREAM_MERGE) > $(B)/7_final_gds.log 2>&1 \
 	  || { grep -E 'ERROR|rror' $(B)/7_final_gds.log; exit 1; }
-	$(STREAM_CMD) -rd in_file=$(B)/7_final_merged.gds -rd out_file=$@ -r tools/gds_pins.py >> $(B)/7_final_gds.log 2>&1 \
+	$(STREAM_CMD) -rd in_file=$(B)/7_final_merged.gds -rd out_file=$@ -r flow/lib/gds_pins.py >> $(B)/7_final_gds.log 2>&1 \
 	  || { tail -5 $(B)/7_final_gds.log; exit 1; }
 	@grep -E '^(gds|\[ERROR|\[WARNING)' $(B)/7_final_gds.log || true
 

@@ -26,6 +26,7 @@ set scan_domains {{core_clk 0 8}}
 set scan_max_length 800
 
 # Repair: setup slack kept for the late kit update, and hold slack kept
-# after the tree, in ps
+# after the tree, in ps. Hold keeps 15 ps because flat timing across the top
+# reads hold inside a block some 4 to 6 ps worse than the block alone.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 15

@@ -2,22 +2,13 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/corners.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set out $::env(BUILD_DIR)
 
 # Time the slow and the fast corner together, for setup and hold
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [dict get $kit_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  if {[info exists block_libs]} {
-    foreach lib [dict get $block_libs $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-}
+flow_read_corners {slow fast}
 read_db $out/4_place.odb
 read_sdc $::env(SDC_FILE)
 flow_set_rc
@@ -44,5 +35,12 @@ report_clock_skew > $out/5_cts_skew.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/5_cts_hold.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/5_cts_setup.txt
 flow_report_stage cts $out/5_cts.txt
+flow_report_corners cts {slow fast} $out/5_cts_corners.txt
+
+# Check that repair left the tree's cells LVT
+set off_vt [flow_clock_cells_off_vt]
+if {[llength $off_vt] > 0} {
+  error "cts: [llength $off_vt] clock cells are not LVT: [lrange $off_vt 0 4]"
+}
 write_db $out/5_cts.odb
 write_def $out/5_cts.def
