@@ -7,8 +7,8 @@ corner (SS, 0.63 V, 100 C) with the functional constraints: scan flops, clock
 gates, 5% OCV, 10% on the SRAMs and the specified uncertainty, ideal clocks
 before the clock tree. Setup and hold figures rest on the typical-only SRAM
 views and are estimates. Overflow is the global placer's final density
-overflow; no run has reached global routing or DRC yet, so those columns are
-empty.
+overflow, or the global router's where a run reaches routing; DRC counts the
+router's and the sign-off deck's judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +95,17 @@ empty.
      - 22,667
      - 292,634 core
      - `Top placement <engine_placement.rst>`_
+
+   * - slice-3
+     - slice
+     - GDS, sign-off
+     - 0 (+38.1)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 47,752
+     - 27,434 die
+     - `Slice sign-off <slice_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

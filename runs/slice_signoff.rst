@@ -1,0 +1,74 @@
+Slice sign-off, first whole run
+===============================
+
+Run slice-3: the whole sign-off command on the routed slice of commit
+``b89fc74`` (clock tree, routing, fill and GDS), every group, both modes, at the
+slow, typical and fast corners. It took 33 minutes on 6 jobs.
+
+Verdict: ``SIGNOFF FAIL``. Every failing item but one was the pending list's own
+rule that a row under which nothing fails must go: every check of the routed
+slice passed except the mutant draw (66.7% against 85%) and the run record,
+which a first run cannot have. The pending list now holds only those two rows.
+
+Excerpt of the report::
+
+   PASS  slack        36 of 36 items passed
+           note: paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  electrical   13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        11 of 11 items passed
+   PASS  goals        2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 66.667 % (at least 85), 20 of 30 caught
+   OPEN  record       0 of 1 items passed
+   FAIL  drc, lvs, ir, power, routing, grid, macros, placement, crossings, equiv, rtl,
+         gatesim, structure, antenna, corners, parasitics, clocks, sdc, constrained,
+         exceptions: each "nothing fails under the pending row: remove the row"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - setup slack, SS / TT / FF (func)
+     - 0
+     - +38.1 / +154.5 / +200.6 ps
+   * - hold slack, SS / TT / FF (func)
+     - 0
+     - +34.5 / +20.6 / +10.9 ps
+   * - clock skew, latency at SS
+     -
+     - 24.5 ps, 183.0 ps
+   * - port-register skew
+     - 30 ps
+     - 8.7 ps
+   * - clock-pin slew at typical
+     - 60 ps (54 ps own rule)
+     - 27.8 ps
+   * - static IR drop
+     - 1.0%
+     - 0.48% (3.35 mV)
+   * - power, workload
+     -
+     - 52.9 mW, 48.1 mW of it in the SRAMs
+   * - router violations, DRC markers judged
+     - 0
+     - 0, 0
+   * - lines, branches covered
+     - 90%
+     - 99.5%, 97.4%
+   * - edge-update slack
+     - 0 cycles
+     - 14 cycles
+   * - utilization after routing
+     -
+     - 52.8%
+
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates. The DRC deck ran on 61 of the die's 304 windows, and 22,481 markers
+in 12 rules that stock blocks also break were not judged. LVS traced metal and
+vias to the cells' pins; ASAP7 has no device-level deck, and the SRAMs are black
+boxes taken as their LEF pins. The equivalence and RTL checks compared the
+design with ``scan_en`` at 0; the RTL check rests on 20,000 random cycles for
+329 of 17,787 points (the bank totals).
