@@ -51,7 +51,8 @@
       "+test=config",
       "+test=missing_marker",
       "+test=resets",
-      "+test=random_start +seed=5 +verilator+rand+reset+2"
+      "+test=random_start +seed=5 +verilator+rand+reset+2",
+      "+test=pressure"
     ]
   },
   "spec": "doc/interface.rst",

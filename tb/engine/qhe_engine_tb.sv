@@ -147,6 +147,7 @@ module qhe_engine_tb;
   logic         tail_due = 1'b0;
   longint       records_seen = 0;
   longint       summaries_seen = 0;
+  longint       beats_seen = 0;
 
   // Traffic statistics
   int     peak_time [LANES][PIXELS];
@@ -268,6 +269,7 @@ module qhe_engine_tb;
   end
 
   function automatic void take_beat(logic [127:0] beat);
+    beats_seen++;
     case (beat[127:126])
       2'b01: begin
         if (head_pending) fail($sformatf("record head %h follows a head without its tail", beat));
@@ -948,6 +950,7 @@ module qhe_engine_tb;
   task automatic test_overflow();
     lane_item burst;
     lane_item half_burst;
+    lane_item lane_bursts[LANES];
     summary_expect entry;
     $display("%0t overflow: frame 0", $time);
     push_frame_all(FRAME_WORDS, 100, 1'b1);
@@ -982,6 +985,30 @@ module qhe_engine_tb;
       fail($sformatf("overflow: lane 2 kept %0d words, FIFO model expects 7 to 11", burst.accepted));
     if (half_burst.resolved && (half_burst.accepted < 7 || half_burst.accepted > 11))
       fail($sformatf("overflow: lane 5 kept %0d words, FIFO model expects 7 to 11", half_burst.accepted));
+
+    // Fill every FIFO behind its marker, so that two control words are dropped on each lane
+    $display("%0t overflow: bursts and dropped control words on every lane", $time);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(3);
+    entry = expect_summary(3, 8'hFF, 8'h00, 8'hFF, 8'h00, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_bursts[lane] = push_group(lane, event_word(2'b11, lane + 8, 2000 + 5 * lane, lane + 8, 2100), 40,
+                                     lane + 8, 7, 1'b1);
+      entry.drop_groups.push_back(lane_bursts[lane]);
+      push_raw(lane, top_config_word('h0F0 + lane, 32'h0));
+      push_raw(lane, top_config_word('h0F8, 32'h0));
+    end
+    push_idle_all(GAP_CYCLES - 42);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(4);
+    entry = expect_summary(4, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(8000, "overflow on every lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_bursts[lane].resolved && (lane_bursts[lane].accepted < 7 || lane_bursts[lane].accepted > 11))
+        fail($sformatf("overflow: lane %0d kept %0d words of its burst, FIFO model expects 7 to 11", lane,
+                       lane_bursts[lane].accepted));
+    end
   endtask
 
   // Random strictly increasing edge set with shifts by the rule, or with random shifts
@@ -1242,6 +1269,43 @@ module qhe_engine_tb;
     end
   endtask
 
+  // Core reset while every slice holds record beats behind a stalled output; no old beat may follow it
+  task automatic reset_core_in_export(int frame);
+    summary_expect entry;
+    longint beats_before;
+    $display("%0t resets: core reset with records waiting behind dp_ready low", $time);
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    drain_lanes();
+    ready_pct = 0;
+    push_markers_all(frame);
+    entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    drain_lanes();
+    wait_core(1200);
+    if (dp_valid !== 1'b1) fail("resets: no record waiting at the output before the core reset");
+    beats_before = beats_seen;
+    checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    summary_queue.delete();
+    restart_models();
+    #(32.0 * core_period_ns + 0.1);
+    core_rst_n = 1'b1;
+    wait_core(8);
+    checks_on = 1'b1;
+
+    // Release dp_ready once the slices have initialized; nothing may come out before the next marker
+    wait_core(400);
+    ready_pct = 100;
+    wait_core(200);
+    if (beats_seen != beats_before)
+      fail($sformatf("resets: %0d beats came out after the core reset and before any marker",
+                     beats_seen - beats_before));
+    push_frame_all(FRAME_WORDS, 100, 1'b1);
+    push_markers_all(frame + 1);
+    entry = expect_summary(frame + 1, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(6000, "core reset with records waiting");
+  endtask
+
   task automatic test_resets();
     summary_expect entry;
     push_frame_all(FRAME_WORDS, 100, 1'b1);
@@ -1253,6 +1317,72 @@ module qhe_engine_tb;
     reset_core_in_traffic(3, 1'b1);
     sweep_fe_reset(10);
     sweep_core_reset(30);
+    reset_core_in_export(60);
+  endtask
+
+  // Two events of one pixel in one word
+  function automatic logic [47:0] pixel_pair(int pixel, int time0, int time1);
+    return event_word(2'b11, pixel, time0, pixel, time1);
+  endfunction
+
+  // A time whose count word differs from that of the hot time in the pixel's current set
+  function automatic int cold_time(int lane, int pixel, int hot_time);
+    edge_word_t set;
+    int         value;
+    set = slice_model[lane].pixels[pixel].current;
+    do value = $urandom_range(4095); while ((fine_bin(set, value) >> 2) == (fine_bin(set, hot_time) >> 2));
+    return value;
+  endfunction
+
+  // Words of a cold event and a hot one. The bank serves its lowest queue slot first, and the cold
+  // entry takes that slot again before every issue, so the hot entry merges events until the credits run out.
+  function automatic void push_merge_run(int lane, int pixel, int hot_time, int words);
+    for (int i = 0; i < words; i++)
+      push_event(lane, pixel_pair(pixel, cold_time(lane, pixel, hot_time), hot_time));
+  endfunction
+
+  // Two cold events in one word
+  function automatic void push_cold_pair(int lane, int pixel, int hot_time);
+    push_event(lane, pixel_pair(pixel, cold_time(lane, pixel, hot_time), cold_time(lane, pixel, hot_time)));
+  endfunction
+
+  // Bank queue pressure, one bank per frame on every lane
+  task automatic test_pressure();
+    summary_expect entry;
+    for (int frame = 0; frame < 8; frame++) begin
+      $display("%0t pressure: frame %0d on bank %0d", $time, frame, frame % 4);
+
+      // Let the clear of the last update finish, so that the marker is taken as soon as it arrives
+      push_idle_all(150);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int pixel;
+        int other;
+        int hot_time;
+        pixel = frame % 4 + 4 * ((lane + frame + frame / 4) % 4);
+        other = (pixel + 4) % 16;
+        hot_time = $urandom_range(4095);
+
+        // Fill the bank queue with single events, so that the next word is held, with a configuration word behind it
+        for (int i = 0; i < 12; i++) push_event(lane, pixel_pair(other, 341 * i + 7, 341 * i + 170));
+        push_slice_config(lane, 'h7F, $urandom());
+        push_idle(lane, 12);
+
+        // Runs of 16 words arrive without a drop only while the bank keeps all eight of its credits
+        for (int run = 0; run < 2; run++) begin
+          push_merge_run(lane, pixel, hot_time, 16);
+          push_idle(lane, 8);
+        end
+
+        // Close the frame right behind a merging entry
+        push_cold_pair(lane, pixel, hot_time);
+        push_merge_run(lane, pixel, hot_time, 4);
+        push_cold_pair(lane, pixel, hot_time);
+        push_marker(lane, frame, 1'b0);
+      end
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+      wait_quiet(6000, "pressure");
+    end
   endtask
 
   // Start from a random state and run two frames at full load
@@ -1358,6 +1488,7 @@ module qhe_engine_tb;
       "missing_marker": test_missing_marker();
       "resets": test_resets();
       "random_start": test_random_start();
+      "pressure": test_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_drops();
