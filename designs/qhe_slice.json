@@ -39,7 +39,8 @@
       "+test=config +seed=5",
       "+test=res_stall +seed=6",
       "+test=resets +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=corners +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

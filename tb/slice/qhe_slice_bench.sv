@@ -1232,6 +1232,178 @@ module qhe_slice_bench #(
     ready_mode = READY_HIGH;
   endtask
 
+  // First timestamp of fine bin b of a pixel's current set, or -1 when no timestamp falls in it
+  function automatic int time_of_bin(int pixel, int bin);
+    edge_word_t w = model.pixels[pixel].current;
+    int t = bin_low(w, bin);
+    if (t < 0 || t > 4095 || t > bin_high(w, bin) || fine_bin(w, t) != bin) return -1;
+    return t;
+  endfunction
+
+  // Random non-empty bin of a pixel's current set with a given count position in its word, or -1
+  function automatic int random_bin(int pixel, int count);
+    int choices[$];
+    for (int b = count; b < 256; b += 4) if (time_of_bin(pixel, b) >= 0) choices.push_back(b);
+    if (choices.size() == 0) return -1;
+    return choices[random_below(choices.size())];
+  endfunction
+
+  // Event of a bank in a word not used yet in this tail, away from one pixel
+  function automatic void list_fresh_word(int bank, int avoid_pixel, ref bit used[int]);
+    int pixel;
+    int bin;
+    int t;
+    do begin
+      pixel = bank + 4 * random_below(4);
+      bin = random_below(256);
+      t = time_of_bin(pixel, bin);
+    end while (t < 0 || pixel == avoid_pixel || used.exists(pixel * 64 + bin / 4));
+    used[pixel * 64 + bin / 4] = 1;
+    list_event(pixel, t);
+  endfunction
+
+  // Freeze one word in a chosen queue entry with five increments of one count. Its first event follows
+  // `lead` fresh words of its bank, so that it takes entry 1 after one and entry 2 after three, and the lower
+  // entries keep it from issuing. Its last four events reach the bank after the marker and merge into it.
+  task automatic frozen_tail(int pixel, int bin, int lead);
+    bit used[int];
+    int bank = pixel % 4;
+    int t = time_of_bin(pixel, bin);
+    used[pixel * 64 + bin / 4] = 1;
+    wait_events_taken();
+    wait_cycles(24);
+    while (cycle < last_update_end + CLEAR_ALLOWANCE) @(negedge core_clk);
+    for (int i = 0; i < lead; i++) list_fresh_word(bank, pixel, used);
+    list_event(pixel, t);
+    if (list_pixels.size() % 2 == 1) list_fresh_word(bank, pixel, used);
+    for (int i = 0; i < 4; i++) list_event(pixel, t);
+    send_list(0, 0);
+    push_marker();
+  endtask
+
+  // Saturate bin 0 of a pixel and size the rest of its stored total so that threshold 15 meets 16 R = 15 S
+  // exactly in bin 0 (S = 16 * 65535 / 15 = 69,904). Every threshold then crosses in bin 0, which gives
+  // edges 1 to 15, and one increment wrongly stored for the frozen saturated word moves edge 15.
+  function automatic void list_saturated_pixel(int pixel, int n);
+    if (n < 65560) list_event(pixel, time_of_bin(pixel, 0));
+    if (n < 69904 - 65535) list_event(pixel, time_of_bin(pixel, 1 + n % 255));
+  endfunction
+
+  // Release the response port this many cycles after a marker's acceptance, so that the read-back of the
+  // waiting sets meets a pair of scan-lane writes (every 64 cycles from about 72 cycles after acceptance)
+  int release_delays[4] = '{190, 197, 252, 318};
+
+  // Frozen queue entries, stored totals, placement corners, export reads and held commits
+  task automatic test_corners();
+    edge_word_t w;
+    logic [179:0] edges;
+    int pixel;
+    int bin;
+    int t;
+
+    // Saturated word of bank 3 frozen in entry 2, and an event total past 65,536
+    $display("corners: saturated word frozen in entry 2 of bank 3, event total of pixel 10 past 2^16");
+    for (int k = 1; k <= 15; k++) edges[12*(k-1) +: 12] = 12'(k);
+    explicit_edges[frame_number * 16 + 3] = edges;
+    for (int n = 0; n < 65600; n++) begin
+      list_saturated_pixel(3, n);
+      list_event(10, (n * 37) % 4096);
+    end
+    send_list(0);
+    frozen_tail(3, 0, 3);
+    wait_update_done();
+
+    // Saturated word of pixel 0 frozen in entry 1 of bank 0, whose address differs from pixel 4's in bit 6
+    $display("corners: saturated word frozen in entry 1 of bank 0");
+    explicit_edges[frame_number * 16] = edges;
+    for (int n = 0; n < 65560; n++) begin
+      list_saturated_pixel(0, n);
+      if (n % 8 == 0) list_event(5 + 4 * random_below(3), random_below(4096));
+    end
+    send_list(0);
+    frozen_tail(0, 0, 1);
+    wait_update_done();
+
+    // Frozen entries of every bank with five increments of one count, over a small stored total
+    $display("corners: frozen entries with several increments in every bank");
+    for (int f = 0; f < 8; f++) begin
+      do begin
+        pixel = (f % 4) + 4 * random_below(4);
+        bin = random_bin(pixel, (f < 4) ? 3 : random_below(4));
+      end while (bin < 0);
+      for (int n = 0; n < 40; n++) begin
+        t = time_of_bin(pixel, 6 * n + 1);
+        if (t >= 0) list_event(pixel, t);
+      end
+      list_uniform(300);
+      send_list(1);
+      frozen_tail(pixel, bin, (f < 4) ? 3 : 1);
+      wait_update_done();
+    end
+
+    // Placement in a cut bin, where the candidates are clamped to its top, and in a bin of shift 5, where the
+    // rank moves the candidate by 2, on pixels of both scan lanes
+    $display("corners: placement in a cut bin and in a bin of 32 timestamps");
+    w = default_set();
+    w = with_edge(w, 4, 1000);
+    w = with_edge(w, 5, 1002);
+    push_set(w, 0, 0);
+    push_set(w, 1, 0);
+    w = '0;
+    for (int k = 1; k <= 15; k++) w = with_edge(w, k, 512 + 250 * (k - 1));
+    w = with_derived_shifts(w);
+    push_set(w, 2, 0);
+    push_set(w, 3, 0);
+    wait_config_taken();
+    for (int n = 0; n < 64; n++) begin
+      list_event(n % 2, 1000);
+      list_event(2 + n % 2, 40);
+      pixel = 4 + random_below(12);
+      list_event(pixel, random_below(4096));
+    end
+    send_list(1);
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 1; k <= 15; k++) edges[12*(k-1) +: 12] = 12'((p < 2) ? 999 + k : 30 + 2 * k);
+      explicit_edges[frame_number * 16 + p] = edges;
+    end
+    push_marker();
+    wait_update_done();
+
+    // Export reads of sets that found both record slots full, racing the scan lanes' writes
+    $display("corners: export reads racing the scan lanes' writes");
+    for (int f = 0; f < 4; f++) begin
+      list_uniform(400);
+      send_list(1);
+      push_marker();
+      @(negedge core_clk);
+      while (!update_active) @(negedge core_clk);
+      ready_mode = READY_LOW;
+      wait_cycles(release_delays[f]);
+      ready_mode = READY_HIGH;
+      wait_update_done();
+    end
+
+    // Commit held while sets of the update wait for export, then events binned with the committed set
+    $display("corners: commit held behind export reads");
+    for (int f = 0; f < 2; f++) begin
+      list_uniform(400);
+      send_list(1);
+      push_marker();
+      @(negedge core_clk);
+      while (!update_active) @(negedge core_clk);
+      ready_mode = READY_LOW;
+      wait_update_done();
+      pixel = 6 + 3 * f;
+      push_set(random_set(f), pixel, 0);
+      wait_cycles(60);
+      ready_mode = READY_HIGH;
+      for (int n = 0; n < 200; n++) list_event((n % 2 == 0) ? pixel : random_below(16), random_below(4096));
+      send_list(1);
+      push_marker();
+      wait_update_done();
+    end
+  endtask
+
   // End of a run
   function automatic void finish_run();
     $display("FIGURE edge_update_cycles %0d", worst_update);
@@ -1282,7 +1454,7 @@ module qhe_slice_bench #(
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     repeat (4) void'(random_word());
     frame_number = random_below(4096);
-    cycle_limit = (test_name == "totals") ? 1500000 : (test_name == "saturate") ? 400000 : 150000;
+    cycle_limit = (test_name == "totals") ? 1500000 : (test_name == "saturate" || test_name == "corners") ? 400000 : 150000;
     $display("slice bench: test %s seed %0d, SCAN_LANES %0d, update limit %0d cycles", test_name, seed, SCAN_LANES,
              UPDATE_LIMIT);
     reset_count = 1;
@@ -1299,6 +1471,7 @@ module qhe_slice_bench #(
       "res_stall": test_res_stall();
       "resets": test_resets();
       "random": test_random();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
