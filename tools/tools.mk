@@ -19,3 +19,7 @@ PNR_CMD = $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit
 
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIV_CMD = tools/equiv.sh
+
+# The router's own commands, behind names that the layout stages call
+ROUTER_HOOKS := tools/router_hooks.tcl
+export ROUTER_HOOKS
