@@ -133,7 +133,7 @@ $(B)/6_groute.odb: $(B)/6_groute.inputs
 	$(call run_layout,6_groute,groute)
 
 $(B)/6_route.inputs: $(B)/6_groute.odb FORCE
-	$(call stamp,$(B)/6_groute.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/route.tcl,$(LAYOUT_THREADS))
+	$(call stamp,$(B)/6_groute.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/route.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/6_route.odb: $(B)/6_route.inputs
 	@echo "make: detailed routing of $(LEVEL)"
@@ -141,7 +141,7 @@ $(B)/6_route.odb: $(B)/6_route.inputs
 
 # Fill, final checks, and the database, DEF and netlist of the finished layout
 $(B)/7_final.inputs: $(B)/6_route.odb FORCE
-	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/final.tcl,$(LAYOUT_THREADS))
+	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/final.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/7_final.odb: $(B)/7_final.inputs
 	@echo "make: final layout of $(LEVEL)"
@@ -159,15 +159,20 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 EMPTY_CELLS := fakeram.*
 
+# The top takes the finished slice's layout as the slices' cell, and its
+# abstract to read the DEF
+LEVEL_LEFS_qhe_engine := $(SLICE_VIEWS)/qhe_slice.lef
+LEVEL_GDS_qhe_engine := $(BUILD)/qhe_slice/7_final.gds
+
 $(B)/7_final_gds.inputs: $(B)/7_final.def FORCE
-	$(call stamp,$(B)/7_final.def $(KIT_LEFS) $(KIT_GDS) flow/lib/gds_pins.py tools/tools.mk,$(LEVEL) $(EMPTY_CELLS))
+	$(call stamp,$(B)/7_final.def $(KIT_LEFS) $(KIT_GDS) $(LEVEL_LEFS_$(LEVEL)) $(LEVEL_GDS_$(LEVEL)) flow/lib/gds_pins.py tools/tools.mk,$(LEVEL) $(EMPTY_CELLS))
 
 $(B)/7_final.gds: $(B)/7_final_gds.inputs
 	@echo "make: GDS of $(LEVEL)"
 	$(LAYOUT_TECH_CMD) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(B)/7_final.lyt \
-	  --lef-files $(KIT_LEFS) --reference-dir $(B)
+	  --lef-files $(KIT_LEFS) $(LEVEL_LEFS_$(LEVEL)) --reference-dir $(B)
 	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' $(STREAM_CMD) -rd design_name=$(LEVEL) -rd in_def=$(B)/7_final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(B)/7_final.lyt \
+	  -rd in_files="$(KIT_GDS) $(LEVEL_GDS_$(LEVEL))" -rd seal_file="" -rd layer_map="" -rd tech_file=$(B)/7_final.lyt \
 	  -rd out_file=$(B)/7_final_merged.gds -r $(STREAM_MERGE) > $(B)/7_final_gds.log 2>&1 \
 	  || { grep -E 'ERROR|rror' $(B)/7_final_gds.log; exit 1; }
 	$(STREAM_CMD) -rd in_file=$(B)/7_final_merged.gds -rd out_file=$@ -r flow/lib/gds_pins.py >> $(B)/7_final_gds.log 2>&1 \

@@ -34,6 +34,8 @@ set scan_domains {{core_clk 64 4} {fe_clk 68 4}}
 set scan_max_length 1400
 
 # Repair: setup slack kept for the late kit update, and hold slack kept
-# after the tree, in ps
+# after the tree, in ps. Hold keeps 20 ps because no repair follows the
+# global route, and the extracted route read hold up to 12 ps worse than the
+# global route's estimate, most where two gated branches meet.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 20

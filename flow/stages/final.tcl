@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+source $::env(ROUTER_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 set out $::env(BUILD_DIR)
 
@@ -26,7 +27,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 # Rings of wire join a net to itself and are no fault; any other finding of
 # the wiring check is, also a count that its listing does not account for
-with_output_to_variable listing {set wiring [check_wiring -verbose]}
+set wiring [flow_wiring_faults listing]
 set rings [regexp -all -line {^Loop } $listing]
 flow_step "final: wiring check found $wiring faults, $rings of them rings"
 if {$wiring > $rings} {

@@ -14,6 +14,7 @@ read_sdc $::env(SDC_FILE)
 flow_set_rc
 set_dont_use [flow_dont_use_cells]
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+source $::env(ROUTER_HOOKS)
 
 # Route along the global guides; the final stage fails on any marker left
 flow_step "route: detailed routing"
@@ -23,7 +24,7 @@ set markers [flow_count_markers $out/6_route_drc.rpt]
 flow_step "route: $markers markers left"
 
 # Open the rings of wire that the router leaves at some pins
-set left [finish_route]
+set left [flow_close_wire_rings]
 flow_step "route: $left markers left after finishing"
 
 # Save the layout before extraction, which drops the router's patches
