@@ -107,5 +107,16 @@ router's and the sign-off deck's judged markers.
      - 27,434 die
      - `Slice sign-off <slice_signoff.rst>`_
 
+   * - engine-5
+     - top
+     - GDS
+     - 0 (+74.4)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 39,657
+     - 296,956 die
+     - `Top routing <engine_route.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.
