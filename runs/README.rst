@@ -107,6 +107,16 @@ router's and the sign-off deck's judged markers.
      - 27,434 die
      - `Slice sign-off <slice_signoff.rst>`_
 
+   * - slice-4
+     - slice
+     - sign-off
+     - 0 (+38.1)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 47,752
+     - 27,434 die
+     - `Slice sign-off <slice_signoff.rst>`_
    * - engine-5
      - top
      - GDS

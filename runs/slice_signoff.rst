@@ -72,3 +72,22 @@ vias to the cells' pins; ASAP7 has no device-level deck, and the SRAMs are black
 boxes taken as their LEF pins. The equivalence and RTL checks compared the
 design with ``scan_en`` at 0; the RTL check rests on 20,000 random cycles for
 329 of 17,787 points (the bank totals).
+
+Second whole run: SIGNOFF PASS
+------------------------------
+
+Run slice-4: the same routed slice, at commit ``e1e1686`` with the run record
+committed and the pending list empty for the slice, on 10 jobs in 23
+minutes::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS qhe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of the first run (setup +38.1 ps at SS, hold +10.9 ps
+at FF, IR drop 0.48%, 52.9 mW). Timing, power and IR drop rest on the SRAMs'
+typical-only views and remain estimates; the DRC and LVS notes of the first
+run apply unchanged.

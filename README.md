@@ -12,9 +12,9 @@ edges to the equal-count points of the frame's 256-bin histogram.
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
 The design is not signed off. Both levels are routed to GDS at full size. The
-slice's whole sign-off run is recorded in `runs/slice_signoff.rst`; the top has
-only had its slack and electrical checks. The late kit update by ECO has not
-started.
+slice gives SIGNOFF PASS (run slice-4, commit `e1e1686`, in
+`runs/slice_signoff.rst`); the top has only had its slack and electrical checks.
+The late kit update by ECO has not started.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ typical-only SRAM views derated by 10%, so they are estimates.
 | Coverage (lines, branches) | 90%, 90% | 99.5%, 97.4% | 99.4%, 96.8% | sign-off coverage check |
 | Mutants caught (all, control) | 85%, 70% | 86.7%, 90% | 93.3%, 95% | sign-off mutant check |
 | DRC, router violations | none | 0, 0 | 0 router markers, deck not run | slice-3, engine-5 |
-| Sign-off | SIGNOFF PASS at every level | see `runs/slice_signoff.rst` | open | |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | open | slice-4 |
 
 ## What is closed and what is open
 
@@ -52,12 +52,13 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`), the reference model and its self-test, the
 full RTL of both levels, both benches (nine runs each, all passing), coverage
 and mutant draws above their bars, constraints for both modes, and both levels
-routed to GDS with timing met at every corner checked. The floorplan and scan
-target checks pass on both placed levels.
+routed to GDS with timing met at every corner checked, and the slice's whole
+sign-off run passing. The floorplan and scan target checks pass on both placed
+levels.
 
 Open, with their state in `signoff/pending`: the top's whole sign-off run (one
 lane port lost its buffer at placement repair, and the IR feed points must be
-made again from the routed top), the run record of both levels, the project's
+made again from the routed top), the top's run record, the project's
 own scan-shift, four-state, flat-timing and clock-slew scripts, the hand-off
 views of the top, RTL freeze, and the late kit update by ECO.
 `doc/design_review.rst` lists the weaknesses found while building, among them
