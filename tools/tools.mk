@@ -17,6 +17,9 @@ SYNTH_SUMMARY = grep -E '^Note: \[FLOW-04[02]\]'
 # The router runs a stage script and exits, with its thread count pinned
 PNR_CMD = $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit
 
+# A bench or a netlist in the simulator, from a file list, in four states
+SIM_CMD = tools/sim.sh
+
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIV_CMD = tools/equiv.sh
 
