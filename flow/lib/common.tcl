@@ -240,3 +240,43 @@ proc flow_report_macro_paths {file} {
   }
   close $out
 }
+
+# Put a buffer back between a port and the gates it meets where setup repair
+# took the port's buffer out; registers, clock gates, macros and buffers may
+# stand at a port. Returns the ports mended.
+proc flow_restore_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|DFF|SDF|ICG|DLL)} [$master getName]]} {
+        continue
+      }
+      set bare 1
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+      lappend mended [$bterm getName]
+    }
+  }
+  if {[llength $mended] > 0} {
+    flow_step "port buffers restored at [llength $mended] ports: [lrange $mended 0 9]"
+  }
+  return $mended
+}

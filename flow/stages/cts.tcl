@@ -27,6 +27,7 @@ estimate_parasitics -placement
 flow_step "cts: hold repair"
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+flow_restore_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 

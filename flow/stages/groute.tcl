@@ -27,6 +27,7 @@ global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+flow_restore_port_buffers $port_buffer
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

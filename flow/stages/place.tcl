@@ -22,6 +22,7 @@ detailed_placement
 estimate_parasitics -placement
 flow_step "place: timing repair"
 repair_timing -setup -setup_margin $setup_margin
+flow_restore_port_buffers $port_buffer
 detailed_placement
 improve_placement
 check_placement -verbose
