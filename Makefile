@@ -226,10 +226,11 @@ $(EQUIV_DIR)/equiv.txt: $(EQUIV_DIR)/equiv.inputs
 	  || { tail -5 $(EQUIV_DIR)/equiv_run.log; exit 1; }
 	tail -1 $(EQUIV_DIR)/equiv_run.log > $@
 
-# Layout pictures of a stage, from its DEF
+# Layout pictures of a stage, from its DEF; DETAIL="x0 y0 x1 y1" in um adds a closer view
 STAGE ?= 4_place
+DETAIL ?=
 picture: $(B)/$(STAGE).def
-	DEF_FILE=$(B)/$(STAGE).def IMAGE_BASE=$(B)/$(STAGE) $(VIEWER_CMD) -exit flow/stages/picture.tcl > $(B)/$(STAGE)_picture.log 2>&1
+	DEF_FILE=$(B)/$(STAGE).def IMAGE_BASE=$(B)/$(STAGE) PICTURE_DETAIL="$(DETAIL)" $(VIEWER_CMD) -exit flow/stages/picture.tcl > $(B)/$(STAGE)_picture.log 2>&1
 
 clean:
 	rm -rf $(B)
