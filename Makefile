@@ -250,3 +250,6 @@ model-test:
 	$(MODEL_TEST_DIR)/selftest > $(MODEL_TEST_DIR)/selftest.log
 	@grep -E '^(ok|FAIL)' $(MODEL_TEST_DIR)/selftest.log | grep -c '^ok' | sed 's/$$/ model checks passed/'
 	@grep -q '^MODEL PASS' $(MODEL_TEST_DIR)/selftest.log
+
+# Own checks of the finished levels: scan shift, unknowns after reset
+include mk/scan.mk mk/xprop.mk
