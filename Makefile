@@ -58,7 +58,7 @@ export SLICE_VIEWS := $(BUILD)/qhe_slice/views
 VIEW_FILES := $(SLICE_VIEWS)/qhe_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEWS)/qhe_slice_$(corner).lib)
 LEVEL_VIEWS_qhe_engine := $(VIEW_FILES)
 
-.PHONY: synth floorplan gplace place cts groute route final gds views check ci-flow equiv picture clean FORCE
+.PHONY: synth floorplan gplace place cts groute route eco final gds views check ci-flow equiv picture clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -67,6 +67,7 @@ place: $(B)/4_place.odb
 cts: $(B)/5_cts.odb
 groute: $(B)/6_groute.odb
 route: $(B)/6_route.odb
+eco: $(B)/6_eco.odb
 final: $(B)/7_final.odb
 gds: $(B)/7_final.gds
 check: $(B)/3_gplace_check.txt
@@ -139,9 +140,31 @@ $(B)/6_route.odb: $(B)/6_route.inputs
 	@echo "make: detailed routing of $(LEVEL)"
 	$(call run_layout,6_route,route)
 
+# ECO on the routed top, each step in a session of one corner as sign-off
+# times it: clock branches over the slew rule at typical are split, then hold
+# is repaired at the fast corner, each on the extraction of the layout before
+ROUTED_qhe_slice := 6_route
+ROUTED_qhe_engine := 6_eco
+export ROUTED_STAGE := $(ROUTED_$(LEVEL))
+
+define run_eco
+	ECO_STEP=extract ECO_INPUT=$(2) $(call run_layout,$(2)_extract,eco)
+	ECO_STEP=$(1) ECO_INPUT=$(2) $(call run_layout,$(3),eco)
+endef
+
+$(B)/6_eco.inputs: $(B)/6_route.odb FORCE
+	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/eco.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
+
+$(B)/6_eco.odb: $(B)/6_eco.inputs
+	@echo "make: ECO of $(LEVEL): clock branches, then hold"
+	$(call run_eco,clock,6_route,6_eco_clock)
+	$(call run_eco,hold,6_eco_clock,6_eco)
+
+$(B)/6_eco.def: $(B)/6_eco.odb
+
 # Fill, final checks, and the database, DEF and netlist of the finished layout
-$(B)/7_final.inputs: $(B)/6_route.odb FORCE
-	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/final.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
+$(B)/7_final.inputs: $(B)/$(ROUTED_STAGE).odb FORCE
+	$(call stamp,$(B)/$(ROUTED_STAGE).odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/final.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/7_final.odb: $(B)/7_final.inputs
 	@echo "make: final layout of $(LEVEL)"

@@ -10,7 +10,7 @@ set_thread_count $::env(LAYOUT_THREADS)
 set out $::env(BUILD_DIR)
 
 flow_read_corners {slow fast typical}
-read_db $out/6_route.odb
+read_db $out/$::env(ROUTED_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 flow_set_rc

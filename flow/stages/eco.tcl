@@ -1,0 +1,156 @@
+# ECO on the routed layout: clock branches, then hold
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/corners.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+source $::env(ROUTER_HOOKS)
+set_thread_count $::env(LAYOUT_THREADS)
+set out $::env(BUILD_DIR)
+set step $::env(ECO_STEP)
+set input $::env(ECO_INPUT)
+
+# Time one corner alone, as sign-off does. With several corners loaded, the
+# port budgets count from a reference register picked for all of them, and
+# fast-corner hold at the lane inputs read 21 ps better than alone.
+set corner [dict get {extract typical clock typical hold fast} $step]
+flow_read_libs $corner
+read_db $out/$input.odb
+
+# Extract in a session of its own, since extraction drops the router's
+# patches from the database
+if {$step eq "extract"} {
+  flow_extract
+  write_spef $out/$input.spef
+  exit
+}
+
+# Read the wires before the constraints, whose port budgets count from the
+# mean clock arrival that the wires set
+read_spef $out/$input.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+flow_set_rc
+set_propagated_clock [all_clocks]
+set_dont_use [flow_dont_use_cells]
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep every placed cell where it is, so that only new and resized cells move
+set masters [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Slew at each input pin of the clock network, as pin and ps pairs
+proc clock_input_slews {} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    with_output_to_variable text {report_slews $pin}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "eco: no slew read at [get_full_name $pin]"
+    }
+    lappend found $pin [expr {max($rise, $fall)}]
+  }
+  return $found
+}
+
+if {$step eq "clock"} {
+  # Split each clock net whose worst load sees more slew at typical than the
+  # 54 ps rule. The tree judged its wires on M7's estimate, and one fe_clk
+  # branch routed 220 um of M7 over a slice to the south strip (117 ps). A
+  # buffer half-way along, in the driver's channel, drives the far load.
+  set clock_slew_rule 54.0
+  set worst [dict create]
+  foreach {pin slew} [clock_input_slews] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$slew > $clock_slew_rule && (![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 0])} {
+      dict set worst $net [list $slew [get_full_name $pin]]
+    }
+  }
+  dict for {net found} $worst {
+    lassign $found slew pin_name
+    set load [[$block findInst [get_name [get_property [get_pins $pin_name] instance]]] findITerm [get_property [get_pins $pin_name] lib_pin_name]]
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found_driver dx dy
+    lassign [$load getAvgXY] found_load lx ly
+    set location [list [expr {double($dx) / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name clkbuf_split -net_name clknet_split
+    flow_step "eco: clock net $net split before $pin_name at $location, [format %.1f $slew] ps at typical"
+  }
+  set output 6_eco_clock
+} else {
+  # Repair hold on the extracted wires, with a margin for the new wires
+  set before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  flow_step "eco: hold slack at $corner before repair [format %.1f $before] ps"
+  set eco_hold_margin 8
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  set output 6_eco
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the new and resized cells; the router takes the wires off their nets
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+flow_step "eco: $changed new or resized cells"
+global_route -end_incremental
+
+# Route the changed nets and close the rings the router leaves
+detailed_route -output_drc $out/${output}_drc.rpt \
+  -bottom_routing_layer $route_bottom -top_routing_layer $route_top -verbose 1
+set markers [flow_count_markers $out/${output}_drc.rpt]
+set left [flow_close_wire_rings]
+flow_step "eco: $markers markers after routing, $left after finishing"
+write_db $out/$output.odb
+write_def $out/$output.def
+
+# Report the changed layout on its own extraction
+flow_extract
+flow_report_stage eco $out/$output.txt
+set figures [open $out/$output.txt a]
+puts $figures "eco_step $step"
+puts $figures "eco_corner $corner"
+puts $figures "eco_cells $changed"
+puts $figures "drc_markers $left"
+if {$step eq "clock"} {
+  set slew 0.0
+  set slew_pin ""
+  foreach {pin value} [clock_input_slews] {
+    if {$value > $slew} {
+      set slew $value
+      set slew_pin [get_full_name $pin]
+    }
+  }
+  puts $figures "clock_slew_typical_ps [format %.1f $slew]"
+  flow_step "eco: clock slew at typical [format %.1f $slew] ps at $slew_pin"
+} else {
+  set after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts $figures "hold_slack_before_ps [format %.1f $before]"
+  puts $figures "hold_slack_after_ps [format %.1f $after]"
+  flow_step "eco: hold slack at $corner [format %.1f $before] ps before, [format %.1f $after] ps after"
+}
+close $figures
