@@ -274,5 +274,6 @@ model-test:
 	@grep -E '^(ok|FAIL)' $(MODEL_TEST_DIR)/selftest.log | grep -c '^ok' | sed 's/$$/ model checks passed/'
 	@grep -q '^MODEL PASS' $(MODEL_TEST_DIR)/selftest.log
 
-# Own checks of the finished levels: scan shift, unknowns after reset
-include mk/scan.mk mk/xprop.mk
+# Own checks of the finished levels: scan shift, unknowns after reset, hand-off
+# views and flat timing
+include mk/scan.mk mk/xprop.mk mk/handoff.mk
