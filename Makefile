@@ -274,6 +274,7 @@ model-test:
 	@grep -E '^(ok|FAIL)' $(MODEL_TEST_DIR)/selftest.log | grep -c '^ok' | sed 's/$$/ model checks passed/'
 	@grep -q '^MODEL PASS' $(MODEL_TEST_DIR)/selftest.log
 
-# Own checks of the finished levels: scan shift, unknowns after reset, hand-off
+# Own checks of the finished levels: scan shift, unknowns after reset, targets,
+# clocks, hand-off
 # views and flat timing
-include mk/scan.mk mk/xprop.mk mk/handoff.mk
+include mk/scan.mk mk/xprop.mk mk/handoff.mk mk/targets.mk

@@ -134,6 +134,117 @@ proc range_top {range} {
   return $high
 }
 
+# Metal layers that a via lands on
+proc via_layers {via} {
+  if {$via eq "NULL"} {
+    error "via without a definition"
+  }
+  set numbers {}
+  for {set number [layer_number [[$via getBottomLayer] getName]]} {$number <= [layer_number [[$via getTopLayer] getName]]} {incr number} {
+    lappend numbers $number
+  }
+  return $numbers
+}
+
+# TSV field of the top, a third of the way in from the west at half height, 40 um square
+if {$level eq "qhe_engine"} {
+  set field_centre_x [expr {[$die xMin] + [$die dx] / 3.0}]
+  set field_centre_y [expr {[$die yMin] + [$die dy] / 2.0}]
+  set field_box [list [expr {round($field_centre_x - 20.0 * $dbu)}] [expr {round($field_centre_y - 20.0 * $dbu)}] \
+                      [expr {round($field_centre_x + 20.0 * $dbu)}] [expr {round($field_centre_y + 20.0 * $dbu)}]]
+  set halo_box [lmap value $field_box sign {-1 -1 1 1} {expr {$value + $sign * round(2.0 * $dbu)}}]
+} else {
+  set field_box {}
+  set halo_box {}
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
+}
+
+# Note a shape of the routing: the layers used by signal and by supply nets, and any
+# M1 to M7 shape that reaches into the TSV field or its halo
+proc census_shape {net_name supply numbers x0 y0 x1 y1} {
+  global census signal_use supply_use field_box halo_box
+  foreach number $numbers {
+    if {$supply} {
+      dict incr supply_use $number
+    } else {
+      dict incr signal_use $number
+    }
+  }
+  if {[llength $field_box] == 0 || [lindex [lsort -integer $numbers] 0] > 7} {
+    return
+  }
+  if {[overlaps $field_box $x0 $y0 $x1 $y1]} {
+    dict lappend census field "$net_name on M[join $numbers ,M] at ([fmt [um $x0]], [fmt [um $y0]])"
+  } elseif {[overlaps $halo_box $x0 $y0 $x1 $y1]} {
+    dict incr census halo
+  }
+}
+
+# Read every shape of the finished routing once: wires and vias of each net, straps and
+# vias of the supply nets, and the level's pins
+proc take_census {} {
+  global block census signal_use supply_use
+  set census [dict create field {} halo 0 shapes 0]
+  set signal_use [dict create]
+  set supply_use [dict create]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+          set shape [odb::dbWirePathShape_shape_get $piece]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set numbers [via_layers $via]
+          } else {
+            set numbers [list [layer_number [[$shape getTechLayer] getName]]]
+          }
+          dict incr census shapes
+          census_shape $name $supply $numbers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set numbers [via_layers $via]
+        } else {
+          set numbers [list [layer_number [[$box getTechLayer] getName]]]
+        }
+        dict incr census shapes
+        census_shape $name $supply $numbers [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $piece
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach box [pin_boxes $bterm] {
+      census_shape "pin [$bterm getName]" $supply [list [layer_number [[$box getTechLayer] getName]]] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
 # Signal pins of the level with their boxes and layers
 proc pin_boxes {bterm} {
   set boxes {}
@@ -423,6 +534,39 @@ target "routing layers" {
     "reaches M[join $supply_layers { and M}], nothing above"
 }
 
+# Routed layouts: the layers that the wires take, not only the settings
+set routed [expr {$stage in {route final}}]
+if {$routed} {
+  puts "targets: reading the routing of [llength [$block getNets]] nets"
+  if {[catch {take_census} message]} {
+    puts "targets: FAIL routing shapes: could not be read: [lindex [split $message \n] 0]"
+    incr failed
+    set routed 0
+  } else {
+    puts "targets: [dict get $census shapes] shapes read"
+  }
+}
+if {$routed} {
+  target "routing layers of the wires" {
+    set signal $signal_use
+    if {[dict size $signal] == 0} {
+      error "no signal wire in the layout"
+    }
+    set used [lsort -integer [dict keys $signal]]
+    set over {}
+    foreach number $used {
+      if {$number > $signal_top} {
+        lappend over "M$number ([dict get $signal $number] shapes)"
+      }
+    }
+    report [expr {[llength $over] == 0}] "routing layers of the wires" \
+      "signals and clocks on M[join $used ,M][expr {[llength $over] ? ", above the limit on [join $over {, }]" : ""}]" \
+      "M$signal_top at most"
+    set supply [lsort -integer [dict keys $supply_use]]
+    puts "targets: note supply shapes on M[join $supply ,M]"
+  }
+}
+
 # Scan chains: count, length, one clock each, no synchronizer first stage at the end, every flop on one
 if {$level eq "qhe_slice"} {
   set expected_domains {{core_clk 0 8}}
@@ -508,27 +652,82 @@ target "scan chains" {
     "no fault"
 }
 
-if {$level eq "qhe_slice"} {
-
-  # Utilization of the placed scan netlist before repair
-  target "utilization" {
-    set used 0.0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      set name [$master getName]
-      if {[string match FILLER* $name] || [string match DECAP* $name]} {
-        continue
-      }
-      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Area of cells, taps and macros over the core of a block, in percent, and the core area
+proc used_area {block} {
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
     }
-    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    set utilization [expr {100.0 * $used / $core_area}]
-    if {$stage in {floorplan gplace}} {
+    set used [expr {$used + [$master getWidth] / $scale * [$master getHeight] / $scale}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] / $scale * [$core dy] / $scale}]
+  if {$core_area <= 0} {
+    error "no core area"
+  }
+  return [list [expr {100.0 * $used / $core_area}] $core_area]
+}
+
+# Read the placed scan netlist beside a finished layout into a database of its own
+proc read_start_layout {file} {
+  global tech_lef cell_lefs macro_lefs block_lefs
+  if {![file exists $file]} {
+    error "no placed DEF $file"
+  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_lef $start_db $tech_lef
+  set lefs [concat $cell_lefs $macro_lefs]
+  if {[info exists block_lefs]} {
+    lappend lefs {*}$block_lefs
+  }
+  foreach lef $lefs {
+    odb::read_lef $start_db $lef
+  }
+  if {[odb::read_def [$start_db getTech] $file] eq "NULL"} {
+    error "$file could not be read"
+  }
+  return [[$start_db getChip] getBlock]
+}
+
+# Utilization: the slice starts at 52% on the placed scan netlist before repair, and the finished
+# layout's figure is reported beside it
+target "utilization" {
+  lassign [used_area $block] utilization core_area
+  if {$stage in {floorplan gplace}} {
+    if {$level eq "qhe_slice"} {
       report [expr {abs($utilization - 52.0) <= 2.0}] "utilization" "[fmt $utilization]% of [fmt $core_area] um2" "52% +- 2"
     } else {
-      puts "targets: note utilization after repair [fmt $utilization]%; the 52% target holds before repair"
+      puts "targets: note utilization [fmt $utilization]% of [fmt $core_area] um2"
     }
+  } elseif {$stage eq "final"} {
+    if {[info exists ::env(START_DEF_FILE)]} {
+      set start_file $::env(START_DEF_FILE)
+    } else {
+      set start_file [file join [file dirname $def_file] 3_gplace.def]
+    }
+    puts "targets: reading the placed scan netlist from $start_file"
+    lassign [used_area [read_start_layout $start_file]] start start_core
+    if {$level eq "qhe_slice"} {
+      report [expr {abs($start - 52.0) <= 2.0}] "utilization" \
+        "[fmt $start]% of [fmt $start_core] um2 at the start ([file tail $start_file]), [fmt $utilization]% finished" "52% +- 2 at the start"
+    } else {
+      puts "targets: note utilization [fmt $start]% of [fmt $start_core] um2 at the start ([file tail $start_file]), [fmt $utilization]% finished"
+    }
+    report [expr {abs($start_core - $core_area) <= 0.01}] "core unchanged since placement" \
+      "[fmt $start_core] um2 at the start, [fmt $core_area] um2 finished" "equal"
+  } else {
+    puts "targets: note utilization after repair [fmt $utilization]%; the 52% target holds before repair"
   }
+}
+
+if {$level eq "qhe_slice"} {
+
+  # Outline of the slice, which the plan sizes by area alone
+  puts "targets: note slice outline [fmt $die_width] x [fmt $die_height] um, aspect [fmt [expr {$die_width / $die_height}]]"
 
   # Pins: every pin in the eastern half of the south edge
   target "pin sides" {
@@ -720,6 +919,14 @@ if {$level eq "qhe_engine"} {
     set rule [expr {$stage eq "gplace" ? "0 fixed cells before legalization" : "0 in the field and halo"}]
     report [expr {[llength $inside] == 0}] "TSV field free of cells" \
       "[llength $inside] instances inside[expr {[llength $inside] ? ", such as [lindex $inside 0]" : ""}]" $rule
+    # Every wire, via, strap and pin on M1 to M7 stays out of the field itself
+    if {$routed} {
+      set metal [dict get $census field]
+      report [expr {[llength $metal] == 0}] "TSV field free of metal" \
+        "[llength $metal] shapes on M1 to M7 inside the 40 x 40 um field[expr {[llength $metal] ? ", such as [lindex $metal 0]" : ""}]" "0"
+      puts "targets: note [dict get $census halo] shapes on M1 to M7 in the 2 um halo around the field"
+    }
+
     set room 1e9
     foreach inst $slices {
       set box [$inst getBBox]
