@@ -275,6 +275,11 @@ model-test:
 	@grep -q '^MODEL PASS' $(MODEL_TEST_DIR)/selftest.log
 
 # Own checks of the finished levels: scan shift, unknowns after reset, targets,
-# clocks, hand-off
-# views and flat timing
+# clocks, hand-off views and flat timing
 include mk/scan.mk mk/xprop.mk mk/handoff.mk mk/targets.mk
+
+# Sign-off of both levels from a clean checkout: layout, the sign-off command
+# and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

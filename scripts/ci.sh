@@ -68,6 +68,16 @@ step targets require build/qhe_slice/3_gplace.def \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_targets.tcl
 step target_faults bash tests/targets/planted_faults.sh build/qhe_slice/3_gplace.def
 
+# Scan shift through every chain of the placed slice, and the broken chains the check must fail
+step scan require build/qhe_slice/3_gplace.v \
+  "$make_command" LEVEL=qhe_slice scan-flush SCAN_NETLIST=build/qhe_slice/3_gplace.v
+step scan_faults require build/qhe_slice/3_gplace.v bash tests/scan/broken_chain.sh build/qhe_slice/3_gplace.v
+
+# No control output unknown after reset, on the RTL of each level, and the missing resets the check must catch
+step xprop_slice "$make_command" LEVEL=qhe_slice VIEW=rtl xprop
+step xprop_engine "$make_command" LEVEL=qhe_engine VIEW=rtl xprop
+step xprop_faults bash tests/xprop/unreset.sh build/xprop_unreset
+
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
 fi

@@ -17,7 +17,7 @@ flat_check() {
   local name="$1"
   shift
   echo "flat test: $name"
-  make -f Makefile -f mk/handoff.mk flat-timing "${make_args[@]}" FLAT_MODES=func FLAT_CORNERS=slow FLAT_COMPARE=0 \
+  make -f Makefile flat-timing "${make_args[@]}" FLAT_MODES=func FLAT_CORNERS=slow FLAT_COMPARE=0 \
     FLAT_OUT="$out/$name" "$@" > "$out/$name.log" 2>&1
   local status=$?
   grep '^flat: ' "$out/$name.log" | sed 's/^/    /'
@@ -63,7 +63,7 @@ fi
 
 # Give the slices a parasitics file that keeps its first net alone, and one
 # cut off after its header, which the reader refuses
-slice_spef="$(make -s -f Makefile -f mk/handoff.mk "${make_args[@]}" --eval 'print-spef: ; @echo $(call flat_spef,SLICE,slow)' print-spef)"
+slice_spef="$(make -s -f Makefile "${make_args[@]}" --eval 'print-spef: ; @echo $(call flat_spef,SLICE,slow)' print-spef)"
 if [ -f "$slice_spef" ]; then
   awk '/^\*D_NET/ { nets++ } { print } nets == 1 && /^\*END/ { exit }' "$slice_spef" > "$out/one_net.spef"
   expect_fail slice_spef_one_net "unannotated is [1-9][0-9]* in func_slow.txt" FLAT_SLICE_SPEF="$out/one_net.spef"

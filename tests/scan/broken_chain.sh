@@ -29,7 +29,7 @@ failed=0
 # Run the whole check, trace and simulation, on one netlist and record
 check() {
   local name="$1" netlist_copy="$2" record_copy="$3"
-  "$make_command" --no-print-directory -f Makefile -f mk/scan.mk LEVEL=qhe_slice \
+  "$make_command" --no-print-directory -f Makefile LEVEL=qhe_slice \
     SCAN_NETLIST="$netlist_copy" SCAN_RECORD="$record_copy" SCAN_OUT="$work/$name" scan-flush \
     > "$work/$name.log" 2>&1
 }

@@ -212,7 +212,7 @@ fi
 run_clocks() {
   local name="$1" sdc_dir="$2"
   shift 2
-  "$make_command" --no-print-directory -f Makefile -f mk/targets.mk clock-checks LEVEL=qhe_slice \
+  "$make_command" --no-print-directory -f Makefile clock-checks LEVEL=qhe_slice \
     CLOCK_SDC_DIR="$sdc_dir" TARGETS_OUT="$work/clocks_$name" "$@" > "$work/clocks_$name.out" 2>&1
 }
 

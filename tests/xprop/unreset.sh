@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 out="${1:-build/xprop_unreset}"
 make_command="${MAKE:-make}"
-xprop=("$make_command" --no-print-directory -f Makefile -f mk/xprop.mk xprop VIEW=rtl)
+xprop=("$make_command" --no-print-directory -f Makefile xprop VIEW=rtl)
 
 rm -rf "$out"
 mkdir -p "$out"
