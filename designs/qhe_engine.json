@@ -52,7 +52,8 @@
       "+test=missing_marker",
       "+test=resets",
       "+test=random_start +seed=5 +verilator+rand+reset+2",
-      "+test=pressure"
+      "+test=pressure",
+      "+test=frozen"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1385,6 +1385,83 @@ module qhe_engine_tb;
     end
   endtask
 
+  // Words that leave a target count word frozen in queue entry i (0 to 4) of an idle bank with four increments
+  // of one count, one word per slot (F a fresh word of the bank, T the target). The bank serves its lowest
+  // entry first and a new word takes the lowest free entry, so the fresh words keep the entries below the
+  // target busy until the marker stops the bank.
+  string frozen_patterns[5] = '{"TT,TT", "FT,FT,TT", "FF,FT,FT,TT", "FF,FF,FT,FT,TT", "FF,FF,FF,FT,FT,TT"};
+
+  // Time of a pixel's current set in a count word not used yet, with a given count position unless it is -1
+  function automatic int fresh_time(int lane, int pixel, int count, ref bit used[int]);
+    edge_word_t set;
+    int         value;
+    int         bin;
+    set = slice_model[lane].pixels[pixel].current;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      value = $urandom_range(4095);
+      bin = fine_bin(set, value);
+      if ((count < 0 || bin % 4 == count) && !used.exists(pixel * 64 + bin / 4)) begin
+        used[pixel * 64 + bin / 4] = 1'b1;
+        return value;
+      end
+    end
+    fail($sformatf("bench: slice %0d pixel %0d has no free count word with count %0d", lane, pixel, count));
+    return 0;
+  endfunction
+
+  // Frozen entries with four increments of one count, so that the stored total of the pixel counts them. The
+  // pixel's stored total is 17, just above MIN_TOTAL, and four increments fewer would copy its set.
+  task automatic test_frozen();
+    summary_expect entry;
+    for (int frame = 0; frame < 16; frame++) begin
+      $display("%0t frozen: frame %0d", $time, frame);
+      push_idle_all(150);
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit    used[int];
+        string pattern;
+        int    bank;
+        int    count;
+        int    pixel;
+        int    target_time;
+        int    times[2];
+        int    pixels[2];
+        used.delete();
+        bank = (frame + lane) % 4;
+        count = (frame < 4) ? 1 : (frame / 4 + 1) % 4;
+        pattern = frozen_patterns[(frame < 4) ? 3 : (lane + frame) % 5];
+        pixel = bank + 4 * ((lane + frame / 4) % 4);
+        target_time = fresh_time(lane, pixel, count, used);
+
+        // Events of the pixel in other words at the bank's own rate, which drain before the target's words arrive
+        for (int i = 0; i < 13; i += 2) begin
+          times[0] = fresh_time(lane, pixel, -1, used);
+          times[1] = fresh_time(lane, pixel, -1, used);
+          push_event(lane, event_word((i < 12) ? 2'b11 : 2'b01, pixel, times[0], pixel, times[1]));
+          push_idle(lane, 1);
+        end
+        push_idle(lane, 24);
+
+        // Target and fresh words back to back, then the marker
+        for (int i = 0; i + 1 < pattern.len(); i += 3) begin
+          for (int half = 0; half < 2; half++) begin
+            if (pattern[i + half] == "T") begin
+              pixels[half] = pixel;
+              times[half] = target_time;
+            end else begin
+              pixels[half] = bank + 4 * ((pixel / 4 + 1 + $urandom_range(2)) % 4);
+              times[half] = fresh_time(lane, pixels[half], -1, used);
+            end
+          end
+          push_event(lane, event_word(2'b11, pixels[0], times[0], pixels[1], times[1]));
+        end
+        push_marker(lane, frame, 1'b0);
+      end
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+      wait_quiet(6000, "frozen");
+    end
+  endtask
+
   // Start from a random state and run two frames at full load
   task automatic test_random_start();
     summary_expect entry;
@@ -1489,6 +1566,7 @@ module qhe_engine_tb;
       "resets": test_resets();
       "random_start": test_random_start();
       "pressure": test_pressure();
+      "frozen": test_frozen();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_drops();
