@@ -216,3 +216,60 @@ These are open and not yet answered by a change.
      - low
      - Recorded in the run records; sharing the edge clamp between the scan
        lanes would save about 2,900 cells a lane and is not built.
+   * - The clock rule of double width is not drawn. The kit offers no
+       width of twice the minimum on M4 to M7, so the router keeps clock
+       wires at minimum width with double spacing.
+     - low
+     - 16,303 um of clock wire at the top and 5,873 um in the slice at
+       minimum width (run engine-5). Slew and skew meet their limits.
+   * - Hold buffers are a large share of the top's cells.
+     - low
+     - About 17,000 of the routed top's cells are hold buffers, most in
+       front of the lane input registers (minimum input delay 0 against the
+       mean arrival) and on scan hops between gated branches; the ECO adds
+       771 more (run engine-7).
+   * - After the ECO split the south strip's fe_clk branch, three lane
+       input registers of lane 6 arrive 31.9 ps before the mean of the
+       fe_clk port registers at the slow corner, against the plan's 30 ps.
+     - low
+     - Measured by the clock check of the final layout (run engine-7);
+       sign-off's own skew check, which counts from the mean over all
+       registers of the clock, passes. Typical and fast are within 22 ps.
+   * - The flow's multi-corner reports (``flow_report_corners``) give the
+       first path group's slack rather than the worst.
+     - low
+     - The final stage's corner figures are therefore not used in the
+       records; sign-off, the ECO stage and the flat-timing check time one
+       corner a session and report the worst path.
+   * - The flow's search for port registers (``flow_port_registers``)
+       follows buffers and inverters only and misses registers behind an
+       enable mux.
+     - low
+     - The slice's floorplan region for its lane input registers may
+       therefore hold fewer of them than intended. The clock check of the
+       final layout finds port registers from the timed paths instead (228
+       in the slice).
+   * - A GDS carries the time it was streamed, so streaming the same layout
+       again changes its bytes. Sign-off's level check pairs a block's run
+       with its GDS by content.
+     - low
+     - A rebuilt slice GDS needs the slice's sign-off run again before the
+       top's level check passes, even when the layout is unchanged.
+   * - Some mutant-catching tests observe the design through its record
+       timing rather than a specified output alone.
+     - low
+     - Found when the tests for the first draw's survivors were written; a
+       later change of internal latency may need those tests adjusted.
+   * - Eight mutants of the sign-off draws survive and are taken as
+       equivalent by argument from the RTL, not by a formal proof: at most
+       six events of a bank are ever held in its queue, so entries 6 and 7
+       are never allocated and no entry count reaches 8 (slice 26, 32, 92);
+       a lane's read request never meets an issue, the table's init or a
+       lane write (slice 0); a total's extra load writes back its value
+       (slice 20); reads on an idle port and a read request left by a reset
+       change no output (slice 93, engine 18 and 94).
+     - low
+     - Each mutant was applied to a copy of the RTL and passed every run of
+       its level's bench; the arguments rest on the credit timing of the
+       bank queue, checked by probes and 12,000 random frames. Queue entries
+       6 and 7 are therefore redundant logic.
