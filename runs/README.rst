@@ -12,7 +12,7 @@ router's and the sign-off deck's judged markers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 9 9 9 9 9 8 12 10 13
+   :widths: 11 7 9 9 8 9 8 9 10 10 12
 
    * - Run
      - Level
@@ -21,12 +21,14 @@ router's and the sign-off deck's judged markers.
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Cells
      - Area (um2)
      - Record
    * - slice-4lanes
      - slice
      - synthesis
+     - \-
      - \-
      - \-
      - \-
@@ -41,6 +43,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +7.7
      - \-
+     - \-
      - 43,913
      - 26,015 core
      - `Slice placement <slice_placement.rst>`_
@@ -50,6 +53,7 @@ router's and the sign-off deck's judged markers.
      - -7.5
      - -10.0
      - +6.6
+     - \-
      - \-
      - 22,632
      - 294,638 core
@@ -61,6 +65,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +8.8
      - \-
+     - \-
      - 22,645
      - 294,638 core
      - `Top placement <engine_placement.rst>`_
@@ -71,6 +76,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +4.9
      - 0.093
+     - \-
      - 22,664
      - 292,634 core
      - `Top placement <engine_placement.rst>`_
@@ -82,6 +88,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +10.1
      - 0.100
+     - \-
      - 43,402
      - 26,015 core
      - `Slice placement <slice_placement.rst>`_
@@ -92,6 +99,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +12.5
      - 0.099
+     - \-
      - 22,667
      - 292,634 core
      - `Top placement <engine_placement.rst>`_
@@ -102,6 +110,7 @@ router's and the sign-off deck's judged markers.
      - 0 (+38.1)
      - 0
      - +10.9 (FF)
+     - 0
      - 0
      - 47,752
      - 27,434 die
@@ -114,6 +123,7 @@ router's and the sign-off deck's judged markers.
      - 0
      - +10.9 (FF)
      - 0
+     - 0
      - 47,752
      - 27,434 die
      - `Slice sign-off <slice_signoff.rst>`_
@@ -124,9 +134,33 @@ router's and the sign-off deck's judged markers.
      - 0
      - +8.7 (FF)
      - 0
+     - 0 (router)
      - 39,657
      - 296,956 die
      - `Top routing <engine_route.rst>`_
+
+   * - engine-6
+     - top
+     - GDS, sign-off (stopped in DRC)
+     - 0 (+82.6)
+     - 0
+     - -5.6 (FF)
+     - 0
+     - 0 (router; deck stopped)
+     - 39,936
+     - 296,956 die
+     - `Top sign-off <engine_signoff.rst>`_
+   * - engine-7
+     - top
+     - ECO, GDS, sign-off
+     - 0 (+91.6)
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0
+     - 40,708
+     - 296,956 die
+     - `Top sign-off <engine_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.
