@@ -152,9 +152,11 @@ thin in sign-off's rules (0.4 ohm a square). Every slice reads over 2%, the
 slices at the east end of each row worst, at 24.6 mV (VDD) and 31.5 mV
 (VSS). The top's own cells read up to 13.8 mV and 20.8 mV, the worst
 at the north edge, where the last row of bumps is left out because the M9
-straps end short of its pads. The fix is a wider M8 and M9 grid that reaches
-the north edge; it needs the top laid out again and the whole run again, and
-stands in the pending list.
+straps end short of its pads. The fix is a denser M8 and M9 grid that
+reaches the north edge: the kit allows at most 2.0 um on both layers (a
+trial at 4.0 um stopped the grid builder), so the straps must grow in number
+rather than width. It needs the top laid out again and the whole run again,
+and stands in the pending list.
 
 The project's own checks on the same layout: targets 22 of 22, scan shift
 PASS (72 chains), four-state check PASS on the netlist, flat timing PASS

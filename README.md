@@ -74,8 +74,9 @@ levels, and flat timing of the top; each was seen to fail on planted faults.
 Open:
 
 - The top's static IR drop (pending row `qhe_engine:ir`): the M8 and M9
-  grid must be widened and reach the north edge's bumps, then the top laid
-  out and signed off again.
+  grid needs more straps (the kit allows at most 2.0 um on M8 and M9) that
+  reach the north edge's bumps, then the top laid out and signed off
+  again.
 - The own clock check's port-register skew at the top: three lane-6 input
   registers 31.9 ps before the fe_clk port registers' mean at SS, against
   the plan's 30 ps (sign-off's own reading passes at 24.6 ps).
