@@ -56,3 +56,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 7.95
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 297000

@@ -10,7 +10,9 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw = { fakeram_256x64 = 2.5, fakeram7_64x256 = 2.5 }
+# Each SRAM is taken at 2.5 mW. The SRAM Liberty already gives about 2.7 mW at 1.0 GHz
+# (1.345 pJ on each clock edge), so nothing is added to it.
+macro_mw = { fakeram_256x64 = 0.0, fakeram7_64x256 = 0.0 }
 
 [[timing.clock]]
 name = "core_clk"
@@ -32,3 +34,8 @@ min = 0.99
 figure = "edge_update_slack_cycles"
 value = "280 + (4 - bench_scan_lanes) * 130 - bench_max_edge_update_cycles"
 min = 0
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 27450
