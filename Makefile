@@ -276,7 +276,7 @@ model-test:
 
 # Own checks of the finished levels: scan shift, unknowns after reset, targets,
 # clocks, hand-off views and flat timing
-include mk/scan.mk mk/xprop.mk mk/handoff.mk mk/targets.mk
+include $(sort $(wildcard mk/*.mk))
 
 # Sign-off of both levels from a clean checkout: layout, the sign-off command
 # and the project's own checks
