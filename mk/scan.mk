@@ -5,7 +5,10 @@ SCAN_MK := $(lastword $(MAKEFILE_LIST))
 
 SCAN_OUT ?= $(BUILD)/$(LEVEL)/scan
 SCAN_NETLIST ?= $(BUILD)/$(LEVEL)/7_final.v
-SCAN_RECORD ?= $(BUILD)/$(LEVEL)/3_scan_chains.txt
+# The top's chains are stitched again after its clock tree
+SCAN_RECORD_qhe_slice := 3_scan_chains.txt
+SCAN_RECORD_qhe_engine := 5_scan_chains.txt
+SCAN_RECORD ?= $(BUILD)/$(LEVEL)/$(SCAN_RECORD_$(LEVEL))
 SCAN_SLICE_NETLIST ?= $(BUILD)/qhe_slice/7_final.v
 SCAN_SLICE_RECORD ?= $(BUILD)/qhe_slice/3_scan_chains.txt
 SCAN_SEED ?= 1

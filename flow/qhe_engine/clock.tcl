@@ -157,6 +157,12 @@ if {$delayed > 0} {
   estimate_parasitics -global_routing
 }
 
+# Stitch the top's chains again branch by branch. Chains stitched by location
+# before the tree hop between gated branches at almost every flop, and each
+# such hop took a hold buffer for the skew between the branches.
+source $::env(FLOW_DIR)/lib/scan.tcl
+scan_restitch $scan_domains $scan_max_length $::env(BUILD_DIR)/5_scan_chains.txt
+
 # Report the port registers' distance from their clock's mean arrival and
 # the slice registers' offsets
 set port_registers [dict create \

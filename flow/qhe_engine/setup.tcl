@@ -34,8 +34,9 @@ set scan_domains {{core_clk 64 4} {fe_clk 68 4}}
 set scan_max_length 1400
 
 # Repair: setup slack kept for the late kit update, and hold slack kept
-# after the tree, in ps. Hold keeps 20 ps because no repair follows the
-# global route, and the extracted route read hold up to 12 ps worse than the
-# global route's estimate, most where two gated branches meet.
+# after the tree, in ps. The extracted route reads hold up to 12 ps worse
+# than the global route's estimate, and the routed ECO repairs those misses
+# at the fast corner. A larger margin buffers every scan hop, since a direct
+# hop between flops on one branch keeps only about 15 ps.
 set setup_margin 20
-set hold_margin 20
+set hold_margin 10
