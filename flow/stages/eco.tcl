@@ -93,6 +93,23 @@ if {$step eq "clock"} {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin_name] -location $location \
       -buffer_name clkbuf_split -net_name clknet_split
     flow_step "eco: clock net $net split before $pin_name at $location, [format %.1f $slew] ps at typical"
+
+    # Put the driver's other loads behind a buffer of their own beside it.
+    # Without it the driver, relieved of the long wire, clocks them some
+    # 15 ps earlier at the slow corner, and the lane 6 input registers under
+    # them fell 32 ps before the mean of the port registers.
+    set near {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {![string match clkbuf_split* [get_full_name $pin]]} {
+        lappend near $pin
+      }
+    }
+    if {[llength $near] > 0} {
+      set location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $near -location $location \
+        -buffer_name clkbuf_near -net_name clknet_near
+      flow_step "eco: [llength $near] other loads of $net behind a buffer at $location"
+    }
   }
   set output 6_eco_clock
 } else {
