@@ -11,3 +11,14 @@ proc flow_wiring_faults {listing_name} {
   with_output_to_variable listing {set count [check_wiring -verbose]}
   return $count
 }
+
+# Repair hold to the margin. The router also pads ends that meet the margin
+# narrowly, most at the hardened blocks' pins; a level that sets
+# hold_padding to 0 repairs only the ends that miss it.
+proc flow_repair_hold {margin args} {
+  if {[info exists ::hold_padding] && !$::hold_padding} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+  } else {
+    repair_timing -hold -hold_margin $margin {*}$args
+  }
+}
