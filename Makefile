@@ -118,7 +118,7 @@ $(B)/4_place.odb: $(B)/4_place.inputs
 	$(call run_layout,4_place,place)
 
 $(B)/5_cts.inputs: $(B)/4_place.odb FORCE
-	$(call stamp,$(B)/4_place.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/cts.tcl,$(LAYOUT_THREADS))
+	$(call stamp,$(B)/4_place.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/cts.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/5_cts.odb: $(B)/5_cts.inputs
 	@echo "make: clock tree of $(LEVEL)"
@@ -127,7 +127,7 @@ $(B)/5_cts.odb: $(B)/5_cts.inputs
 # Global routing stops on overflow, so that a crowded layout is judged before
 # the long detailed route
 $(B)/6_groute.inputs: $(B)/5_cts.odb FORCE
-	$(call stamp,$(B)/5_cts.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/groute.tcl,$(LAYOUT_THREADS))
+	$(call stamp,$(B)/5_cts.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/groute.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/6_groute.odb: $(B)/6_groute.inputs
 	@echo "make: global routing of $(LEVEL)"

@@ -40,3 +40,8 @@ set scan_max_length 1400
 # hop between flops on one branch keeps only about 15 ps.
 set setup_margin 20
 set hold_margin 10
+
+# Hold repair pads no end that meets the margin. The padding took two or
+# three buffers at each of the 1,000 top registers that the slices drive,
+# which kept 40 to 60 ps of hold after extraction.
+set hold_padding 0

@@ -117,7 +117,7 @@ if {$step eq "clock"} {
   set before [expr {[sta::worst_slack_cmd min] * 1e12}]
   flow_step "eco: hold slack at $corner before repair [format %.1f $before] ps"
   set eco_hold_margin 8
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  flow_repair_hold $eco_hold_margin -skip_cell_moves
   set output 6_eco
 }
 detailed_placement

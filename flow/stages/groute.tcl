@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+source $::env(ROUTER_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 set out $::env(BUILD_DIR)
 
@@ -25,7 +26,7 @@ estimate_parasitics -global_routing
 flow_report_corners groute_before_repair {slow fast} $out/6_groute_before.txt
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 flow_restore_port_buffers $port_buffer
 detailed_placement
