@@ -358,8 +358,10 @@ in the plan, most of them FIFO words (8 lanes x 8 words x 48 bits), and its
 ``core_clk`` side about 3,700 by a count of its registers, so each top chain
 holds about 1,000. Flops are
 swapped to scan flops after the floorplan and stitched by location after
-global placement. The flop counts and chain lengths are set at the first
-synthesis.
+global placement. The top's own chains are stitched again once its clock tree
+is built, with the flops of each leaf clock net kept together, so that few
+hops cross between clock branches. The flop counts and chain lengths are set
+at the first synthesis.
 
 Register groups with a common enable (edge-set registers, totals, staging,
 record registers, FIFO words) are gated through ``qhe_clock_gate`` on the

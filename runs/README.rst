@@ -161,6 +161,17 @@ router's and the sign-off deck's judged markers.
      - 40,708
      - 296,956 die
      - `Top sign-off <engine_signoff.rst>`_
+   * - engine-hold
+     - top
+     - ECO, GDS, slack
+     - 0 (+117.0)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (router; deck not run)
+     - 27,880
+     - 296,956 die
+     - `Top hold buffers <engine_hold.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.
