@@ -234,11 +234,11 @@ stage. Flat timing (``make flat-timing``) passes. Its worst hold at the fast
 corner is +8.2 ps in the top's own timing, +11.7 ps inside a slice and
 +16.4 ps from a slice into the top (+30.4 ps in run engine-7), and its worst
 setup at the slow corner is +36.2 ps, inside a slice. The flow's extraction
-reads the top's worst hold 3.3 ps better than sign-off's. The slice, laid out from the floorplan to the final stage with and
+reads the top's worst hold 3.3 ps better than sign-off's. The targets check
+(``make targets LEVEL=qhe_engine``) passes 22 of 22. The slice, laid out from the floorplan to the final stage with and
 without these changes (2 layout threads each), came out with identical DEF
 files and netlists at every stage.
 
 Not run on this layout: the whole sign-off (DRC, LVS, IR drop, power, the
-clock and electrical checks and the others), the targets check and the
-four-state check.
+clock and electrical checks and the others) and the four-state check.
 Timing rests on the typical-only SRAM views and is an estimate.
