@@ -135,9 +135,10 @@ module qhe_bank_unit (
   assign queue_merge = ev_valid && !merge_write && !merge_issue && (|ev_match);
   assign queue_alloc = ev_valid && !merge_write && !merge_issue && !(|ev_match);
 
-  // Release credits at issue and at a merge into the write. The count is registered, so the
-  // front end sees it one cycle late, which only holds credits longer. Entries discarded at the
-  // end of an update release nothing, because the front end restarts its counts there.
+  // Release credits at issue and at a merge into the write. The count is registered, and the front
+  // end's bound on the frozen queue needs an entry issued in the cycle before a marker to still hold
+  // its credits there. Entries discarded at the end of an update release nothing, because the front
+  // end restarts its counts there.
   logic [3:0] release_count;
   logic [3:0] credit_release_q;
 
@@ -160,6 +161,13 @@ module qhe_bank_unit (
   end
 
   assign credit_release = credit_release_q;
+
+  // Check that an arriving event never finds every entry taken
+  always_ff @(posedge core_clk) begin
+    if (rst_n && queue_alloc) begin
+      assert (!(&entry_valid_q)) else $error("bank queue overflow: event for word %0d found all entries taken", ev_addr);
+    end
+  end
 
   // Valid and probed entries
   always_ff @(posedge core_clk) begin

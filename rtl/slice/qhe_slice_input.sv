@@ -106,22 +106,32 @@ module qhe_slice_input
   assign second_valid = front_events & front_mask[1];
 
   // Credits per bank
+  // A bank takes a pair while it holds at most one event more than its queue has entries. While the pair
+  // crosses the binner, the bank starts two reads if its queue stays busy, so the pair always finds a free
+  // entry. A marker waits for the same bound, which leaves at most QUEUE_ENTRIES events to freeze, because an
+  // entry issued in the cycle before the marker still holds its credits here.
+  localparam int OPEN_LIMIT = QUEUE_ENTRIES + 1;
+
   logic [3:0] outstanding_q [4];
   logic [3:0] release_q [4];
   logic [3:0] outstanding_now [4];
   logic [1:0] demand [4];
+  logic [3:0] bank_open;
   logic [3:0] fits;
   logic       credit_ok;
+  logic       banks_open;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       outstanding_now[b] = outstanding_q[b] - release_q[b];
       demand[b] = 2'(first_valid & (front_data[13:12] == 2'(b))) + 2'(second_valid & (front_data[29:28] == 2'(b)));
-      fits[b] = ({1'b0, outstanding_now[b]} + 5'(demand[b])) <= 5'(QUEUE_ENTRIES);
+      bank_open[b] = outstanding_now[b] <= 4'(OPEN_LIMIT);
+      fits[b] = bank_open[b] | (demand[b] == 2'd0);
     end
   end
 
-  assign credit_ok = &fits;
+  assign credit_ok  = &fits;
+  assign banks_open = &bank_open;
 
   // Admission of the front word
   logic admit;
@@ -129,7 +139,7 @@ module qhe_slice_input
 
   always_comb begin
     if (front_marker) begin
-      admit = ~clear_busy & export_done;
+      admit = ~clear_busy & export_done & banks_open;
     end else if (front_commit) begin
       admit = export_reads_idle;
     end else if (front_config) begin
