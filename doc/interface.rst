@@ -389,9 +389,10 @@ both ports, which at one pair per word is one event per cycle. When words wait
 at both ports, the configuration port gets the slot, except that the first slot
 after an edge update goes to the event port. No slot is offered while a word
 that has transferred is still waiting to be admitted. A pair is admitted only
-when each bank that its valid events target has room for them (see the Design
-plan, section Bank units), so the slots slow down under a load that is skewed
-towards one bank. No word transfers in the cycle after a marker.
+when each bank that its valid events target holds at most 9 events that it has
+not yet released (see the Design plan, section Bank units). The slots therefore
+slow down under a load that is skewed towards one bank, and stall rarely when
+pixels are drawn uniformly. No word transfers in the cycle after a marker.
 
 Configuration registers of the slice
 ------------------------------------
@@ -564,7 +565,8 @@ Frame end at the slice
 ----------------------
 
 The slice accepts a marker once every earlier event of its port has been
-admitted and the previous frame's clear and export have finished. A marker
+admitted, every bank holds at most 9 events that it has not yet released, and
+the previous frame's clear and export have finished. A marker
 that transfers earlier is held until then, and the words behind it wait. The
 update starts in the cycle of acceptance. From then on ``ev_ready`` and
 ``cfg_ready`` are low until every pixel's next set has been written and the
@@ -580,7 +582,9 @@ The previous frame's clear ends no later than 256 cycles after ``ev_ready``
 returned from its update, and its export ends when its last record has left
 ``res_``. A marker that arrives 256 cycles or more after the
 previous update ended, and after the previous frame's last record has left
-``res_``, is therefore held only while earlier events wait for bank room.
+``res_``, is therefore held only while earlier events wait for bank room and
+until the banks have come down to 9 events each, a few cycles after a burst to
+one bank.
 
 The slice sends one record per pixel for every marker, also when the next set
 is a copy. It exports each pixel's new set as soon as it has been written, so

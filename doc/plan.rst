@@ -93,7 +93,7 @@ back end (``qhe_histogram``).
        and fine bin.
    * - Credit counters (x4)
      - Count the events of each bank that have been admitted and not yet
-       sent to the SRAM.
+       released by the bank.
    * - Event totals
      - One 20-bit saturating counter per pixel.
    * - Configuration
@@ -138,8 +138,9 @@ edge. L is ``SCAN_LANES``.
      - One binned event per cycle, always taken.
    * - ``credit_release[15:0]``
      - out
-     - Bank b at bits 4b+3:4b, the number of events (0 to 8) whose entry
-       started its read this cycle.
+     - Bank b at bits 4b+3:4b, the number of events (0 to 11) whose entry
+       started its read, or that joined the write in flight, in the cycle
+       before.
    * - ``marker_seen``
      - in
      - One-cycle pulse in the cycle after a marker is accepted. The banks start
@@ -191,11 +192,47 @@ Bank units
 
 Event b of pixel p goes to bank p[1:0], word {p[3:2], b[7:2]} and count b[1:0]
 (bits 16j+15:16j of the word). A queue entry holds one word address and four
-increments that sum to at most 8, and events for a queued word merge into its
-entry. Each bank has 8 credits. The input stage admits a pair only when each
-bank that its valid events target has enough credits left, so every admitted
-event reaches its queue without waiting and the binner never stalls. A bank
-returns an entry's credits when it starts that entry's read.
+increments, and events for a queued word merge into its entry.
+
+The input stage keeps a credit count per bank: the events it has admitted to
+the bank and that the bank has not yet released. A bank releases an entry's
+events when it starts that entry's read, and an event that joins the write in
+flight at once. A release reaches the count two cycles later, because it is
+registered in the bank unit and again in the input stage. The input stage
+admits a pair only when every bank that its valid events target counts at most
+9 events, and accepts a marker only when every bank counts at most 9. Every
+admitted event then finds a free entry when it reaches its queue, so the binner
+never stalls, and all 8 entries can be taken.
+
+A pair that finds a bank above the bound waits in the input stage's hold
+register, and no port slot is offered until it is admitted, so each cycle it
+waits delays the lane's later words by one cycle. At matched rates the lane
+FIFO gains half a word for each such cycle (section Lane FIFO depth at matched
+rates). A marker that finds a bank above the bound waits in the same way, for
+a few cycles at most, because nothing is admitted behind it while the banks
+drain.
+
+The bound of 9 rests on the timing between admission and the queue. An event
+reaches its bank 5 cycles after admission, the second event of a pair 6 cycles
+after it, and the next pair is admitted 2 cycles later at the earliest.
+
+* A bank whose queue stays occupied starts a read in every two cycles, so it
+  starts at least two reads before the first event of the pair arrives and
+  three before the second. Of the at most 9 events counted at admission, at
+  most 7 are then left ahead of the first event, and with the first event at
+  most 7 are left ahead of the second.
+* A bank whose queue runs empty in that time holds only events that reached it
+  afterwards, at most 6 of them.
+* From the cycle after a marker's acceptance the banks start no reads. At
+  acceptance a bank counts at most 9 events. Either it started a read in the
+  cycle before, whose events are still counted, or it starts one in the cycle
+  of acceptance, or its queue is empty and at most 5 events are on their way.
+  At most 8 events therefore freeze.
+
+A bank thus holds at most 11 events from admission to release, so an entry
+holds at most 11 increments and a release is at most 11. The frozen entries
+hold at most 8 events. The bank unit asserts that no arriving event finds all
+8 entries taken.
 
 A bank does one read-modify-write per two cycles on the counting set. An event
 for the word in flight joins the write data if it arrives in time and is
@@ -518,12 +555,30 @@ A bank completes one read-modify-write per two cycles, a capacity of 0.5
 events per cycle, and under an even load it sees 0.25. Short bursts to one
 bank are what fill a queue. The plan's cycle model of an 8-entry queue gave
 about 4.5e-8 stalls per event for a uniformly random pixel stream, against
-4e-7 at 7 entries. The credits also cover the events in the binner's pipeline
-between admission and the queue, about five, so the stall rate of the built
-slice is higher than that figure. The slice workload run measures it, and the
-engine workload run shows whether the lost slots stay within the FIFO margin
-above. A frame whose events go mostly to one bank is limited to half the lane
-rate and overflows the lane FIFO by design.
+4e-7 at 7 entries. The credits cover the events in the binner's pipeline as
+well as the queue, about five at a time, and the bound of 9 credits (section
+Bank units) lets the reads that a busy bank starts meanwhile make room for
+them, so all 8 entries are used. A frame whose events go mostly to one bank is
+limited to half the lane rate and overflows the lane FIFO by design.
+
+The stall rate of the built slice and the longest frame that a lane sends at
+full load without a drop are measured on the RTL, against the accounting of
+the RTL freeze (commit ``6b47c57``), which admitted a pair only while each of
+its banks counted at most 8 events with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure, uniformly random pixels at full load
+     - At most 8 with the pair (``6b47c57``)
+     - At most 9 before the pair
+   * - Stall cycles per event
+     - not yet measured
+     - not yet measured
+   * - Longest frame without a lane drop
+     - not yet measured
+     - not yet measured
 
 Edge-update cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,9 +593,9 @@ a full queue, and draining it would not fit.
    * - Stage
      - Four lanes
      - Two lanes
-   * - acceptance to freeze, and the probes of the frozen entries
-     - about 10
-     - about 10
+   * - acceptance to freeze, and the probes of up to 8 frozen entries
+     - about 12
+     - about 12
    * - scan reads, one word per cycle per lane
      - 256
      - 512
@@ -549,17 +604,17 @@ a full queue, and draining it would not fit.
      - about 12
      - about 12
    * - total against the limit
-     - about 278 of 280
-     - about 534 of 540
+     - about 280 of 280
+     - about 536 of 540
 
 The allotment between the halves is tighter, with 1 cycle to ``marker_seen``,
-272 (532) in the back end and 1 to reopen, or 274 (534) cycles in all. At two
-lanes the stage estimate meets it. At four lanes the estimate is 4 cycles over
-the back end's allotment, and the tail is settled when the back end is first
-synthesized. The limit that is checked is the 280 (540) of the Interface
-specification. The slice bench reports ``FIGURE edge_update_cycles`` as the
-worst frame of a run, including a frame whose last events all go to one bank,
-and ``FIGURE scan_lanes``.
+272 (532) in the back end and 1 to reopen, or 274 (534) cycles in all. The
+stage estimates are 6 (2) cycles over it, because a queue that freezes with all
+8 entries taken needs 8 probes, so the tail has to come in under its estimate.
+The limit that is checked is the 280 (540) of the Interface specification. The
+slice bench reports ``FIGURE edge_update_cycles`` as the worst frame of a run,
+including a frame whose last events all go to one bank in distinct words, which
+freezes all 8 entries of that bank's queue, and ``FIGURE scan_lanes``.
 
 Record bandwidth in the laser gap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
