@@ -138,7 +138,7 @@ edge. L is ``SCAN_LANES``.
      - One binned event per cycle, always taken.
    * - ``credit_release[15:0]``
      - out
-     - Bank b at bits 4b+3:4b, the number of events (0 to 11) whose entry
+     - Bank b at bits 4b+3:4b, the number of events (0 to 8) whose entry
        started its read, or that joined the write in flight, in the cycle
        before.
    * - ``marker_seen``
@@ -229,10 +229,11 @@ after it, and the next pair is admitted 2 cycles later at the earliest.
   of acceptance, or its queue is empty and at most 5 events are on their way.
   At most 8 events therefore freeze.
 
-A bank thus holds at most 11 events from admission to release, so an entry
-holds at most 11 increments and a release is at most 11. The frozen entries
-hold at most 8 events. The bank unit asserts that no arriving event finds all
-8 entries taken.
+The count of a bank reaches at most 11. Its queue never holds more than 8
+events, since at most 7 are left ahead of an arriving event, so an entry holds
+at most 8 increments, a release is at most 8, and the frozen entries hold at
+most 8 events. The bank unit asserts that no arriving event finds all 8
+entries taken.
 
 A bank does one read-modify-write per two cycles on the counting set. An event
 for the word in flight joins the write data if it arrives in time and is
