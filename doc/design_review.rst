@@ -184,6 +184,125 @@ in the RTL.
      - slice ``+test=one_bank_tail``: passes, update 526 of 540 cycles from
        the marker's arrival
 
+Credit bound of 9 per bank
+--------------------------
+
+The bank credits were changed to admit a pair while each bank that it targets
+counts at most 9 events, and to hold a marker until every bank does (Design
+plan, section Bank units). The change was reviewed by working cases through
+the RTL cycle by cycle and by directed simulation of the slice RTL with probes
+on the queues and counts. A cycle model of the admission, the binner delay and
+the queues was checked against the RTL on a saturated load of two banks (0.0586
+stall cycles per event in the RTL, 0.0583 in the model) and on a uniform load of
+four banks with the accounting before the change (5.9e-5 and 6.4e-5). The
+directed runs and the model are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - Outside the freeze a queue never holds 8 entries at a clock edge,
+       although the Design plan, section Bank queue depth, says that all 8 are
+       used. A pair admitted in cycle A with 9 counted meets reads at A, A+2
+       and A+4, so at most 6 entries are valid when its first event arrives at
+       A+5. The second event arrives at A+6 and takes the last free entry while
+       the read of A+6 frees another, so at most 7 are valid at A+7, where the
+       next pair's first event again finds at most 6. For uniform pixels at
+       full load the model gives 2.3e-7 held pairs per event (3.1e-7 stall
+       cycles), 5 times the plan's 4.5e-8. The one-bank model of the
+       Weaknesses table below gave 6.5e-6 for the accounting before the
+       change, where the RTL shows 5.9e-5 stall cycles per event (the model
+       4.8e-5 held pairs), so figures from that model are low.
+     - low
+     - The change cuts stalls by about 200 times, and a frame of 10^6 events
+       then loses about 0.3 slots against the lane FIFO's 4 to 6. The plan's
+       table should take the model figures as estimates until the workload run
+       measures them, and should say that all 8 entries are held only in the
+       freeze. No RTL change is proposed. An arriving event that takes the
+       entry whose read starts in the same cycle, with pairs admitted at 10,
+       gives only 1.6e-7 in the model.
+     - probe on the RTL: 2 x 10^6 events to two banks at full load, no cycle
+       with 8 entries valid, and 4 x 10^6 uniform events, no stall. Model:
+       10^9 uniform events. No bench test measures the figure
+   * - K2
+     - The Interface specification, sections Slice ports and Frame end at the
+       slice, admits a pair or a marker when each bank holds at most 9 events
+       that it has not yet released. The RTL takes a release into the count two
+       cycles after the read starts, through a register in the bank unit and
+       one in the input stage. A bank that holds 10 events and starts the read
+       of a one-event entry in cycle t holds 9 from t, but a pair that waits
+       for it is admitted at t+2, not at t.
+     - low
+     - State the rule with the count, which takes a release two cycles after
+       the read starts, as the Design plan does.
+     - worked through the RTL. No bench test checks the cycle of admission
+   * - K3
+     - The slice bench's ``edge_update_cycles`` counts from the marker's
+       transfer, so it now includes the marker's wait for bank credits after
+       it has transferred. The Interface specification, section Frame end at
+       the slice, counts the figure from acceptance and reports holds
+       separately.
+     - low
+     - Count the figure from the cycle before ``marker_seen``, or report the
+       wait after the transfer as a hold. The figure errs on the safe side,
+       so the bound is not at risk.
+     - slice ``+test=one_bank_tail``: 530 cycles from transfer, where the
+       directed tails measure at most 527 from acceptance
+   * - K4
+     - The Weaknesses table below takes three surviving mutants (slice 26,
+       32, 92) as equivalent because at most six events are ever held in a
+       queue, entries 6 and 7 are never allocated and no entry count reaches
+       8. With the change all 8 entries and 8 events freeze, events are
+       allocated with 7 entries already valid, and entries hold up to 7
+       events, with up to 6 in one count.
+     - low
+     - Withdraw the argument, run the mutant check on the change and give
+       every survivor a test. The weakness on credits that count the events
+       in the binner pipeline is answered by this change, with the figure of
+       K1.
+     - probe in slice ``+test=one_bank_tail`` and in the directed tails. The
+       mutant check has not been run on the change
+
+These cases were worked through the RTL and showed no fault:
+
+* A bank at 9 that takes a pair to itself, in two words, in one word, or in
+  the word of its read or write. While its queue stays busy it starts three
+  reads in cycles A-1 to A+4, so at most 6 events are queued when the first
+  event arrives. An event that merges into the read started in its cycle, or
+  into the write, is released at once and takes no entry. No event found all
+  entries taken in any run, with the bank unit's assertion enabled.
+* The marker. At acceptance a bank counts at most 9, and it starts a read at
+  A-1 or A unless its queue is empty, when at most 5 events are on their way,
+  so at most 8 events freeze. The probes saw 8 entries and 8 events frozen,
+  never more.
+* Counter widths. The count reaches 11 (measured 11), a release at most 8 and
+  one count of an entry at most 8, so no 4-bit field wraps.
+* The bank port. Outside an update only the bank's own reads and writes use
+  it. Scan and probe reads run under the hold, the clear writes the other set
+  and export reads the edge table, so a busy queue starts a read every two
+  cycles.
+* Reset. The counts, the release registers, the queues and the binner stages
+  reset together, and slice ``+test=resets`` passes.
+* The edge-update bound, from the marker's arrival at the port to
+  ``ev_ready``, with up to 6 cycles of hold: at most 533 of 540 cycles at two
+  scan lanes and 277 of 280 at four, over 6,000 and 2,400 directed frame tails
+  to one bank, which freeze up to 8 entries. Slice ``+test=one_bank_tail``
+  gives 533 and 277 from arrival.
+* Timing. The read-modify-write path is unchanged, since the bank unit gains
+  only an assertion, which synthesis reads without a warning. Pair admission
+  is shorter (a subtract and a compare in place of a subtract, an add and a
+  compare), and the marker's admission gains the compare of the four
+  counts.
+* The nine runs of the slice bench pass at two scan lanes in a Verilator
+  build with assertions enabled, and ``+test=workload`` and
+  ``+test=one_bank_tail`` pass at four.
+
 Weaknesses found while building
 -------------------------------
 
