@@ -4,29 +4,42 @@
 set -uo pipefail
 
 make_command="${MAKE:-make}"
-jobs="${CI_JOBS:-8}"
 log_dir="${CI_LOG_DIR:-build/ci}"
-mkdir -p "$log_dir"
+signoff_dir="$log_dir/signoff"
+mkdir -p "$log_dir" "$signoff_dir"
+rm -f "$log_dir"/*.result
 
-passed=0
-failed=0
-failures=()
+# Split the cores between three lanes that run side by side. The engine's
+# mutants take longest, so its lane gets what the other two leave. Every
+# lane takes at least one core, so fewer than three oversubscribe.
+threads="${CI_THREADS:-15}"
+share=$((threads / 5 > 1 ? threads / 5 : 1))
+engine_threads=$((threads - 2 * share > 1 ? threads - 2 * share : 1))
+echo "ci: $threads threads: $engine_threads for the engine's bench, $share for each of the other two lanes"
 
-# Run one step with its output in a log and count it. A failed step does not stop the later ones, so
-# that one run shows every miss.
+# Print a message whole, so that the lanes' lines do not mix
+report() {
+  flock "$log_dir/.print.lock" cat
+}
+
+# Run one step with its output in a log, and leave its verdict and time in a
+# result file. A failed step does not stop the later ones, so that one run
+# shows every miss.
 step() {
   local name="$1"
   shift
   local log="$log_dir/$name.log"
-  echo "ci: $(date +%H:%M:%S) $name: $*"
+  local start=$SECONDS
+  echo "ci: $(date +%H:%M:%S) $name: $*" | report
   if "$@" > "$log" 2>&1; then
-    echo "ci: $(date +%H:%M:%S) $name: PASS"
-    passed=$((passed + 1))
+    echo "PASS $((SECONDS - start))" > "$log_dir/$name.result"
+    echo "ci: $(date +%H:%M:%S) $name: PASS in $((SECONDS - start)) s" | report
   else
-    echo "ci: $(date +%H:%M:%S) $name: FAIL (last lines of $log)"
-    tail -25 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $((SECONDS - start))" > "$log_dir/$name.result"
+    {
+      echo "ci: $(date +%H:%M:%S) $name: FAIL in $((SECONDS - start)) s (last lines of $log)"
+      tail -25 "$log" | sed 's/^/    /'
+    } | report
   fi
 }
 
@@ -41,42 +54,96 @@ require() {
   "$@"
 }
 
-# Reference model against the worked examples
-step model "$make_command" model-test
+# Pin the thread counts of every make call in a lane, the test scripts' own included
+lane_threads() {
+  export MAKEFLAGS="${MAKEFLAGS:-} SYNTH_THREADS=$1 LAYOUT_THREADS=$1 SCAN_THREADS=$1 XPROP_THREADS=$1 TARGETS_THREADS=$1"
+  export TARGETS_THREADS="$1"
+}
 
-# Design, bench, coverage and mutants of each level
-step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs"
-step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs"
+# Design, bench, coverage and mutants of the engine
+engine_lane() {
+  lane_threads "$engine_threads"
+  step engine_bench signoff run signoff/qhe_engine.toml --only lock,design,bench,coverage,mutants \
+    -j "$engine_threads" --out "$signoff_dir/engine_bench"
+}
 
-# Slice through global placement, with the flow's own checks
-step flow "$make_command" ci-flow
+# Reference model, unknowns after reset, then the slice's bench
+simulation_lane() {
+  lane_threads "$share"
 
-# Constraints of each level: the slice on its placed DEF, the top on its synthesized netlist
-step engine_synth "$make_command" synth LEVEL=qhe_engine
-step slice_early require build/qhe_slice/3_gplace.def \
-  signoff run signoff/qhe_slice.toml --early build/qhe_slice/3_gplace.def -j "$jobs"
-step engine_early require build/qhe_engine/1_synth.v \
-  signoff run signoff/qhe_engine.toml --early build/qhe_engine/1_synth.v -j "$jobs"
+  # Check the reference model against the worked examples
+  step model "$make_command" model-test
 
-# Equivalence of the placed netlist with the RTL
-step equiv "$make_command" equiv
+  # Check that no control output is unknown after reset, and plant missing resets
+  step xprop_slice "$make_command" LEVEL=qhe_slice VIEW=rtl xprop
+  step xprop_engine "$make_command" LEVEL=qhe_engine VIEW=rtl xprop
+  step xprop_faults bash tests/xprop/unreset.sh build/xprop_unreset
 
-# Floorplan and scan targets of the placed slice, and the planted faults that the check must catch
-step targets require build/qhe_slice/3_gplace.def \
-  env LEVEL=qhe_slice DEF_FILE=build/qhe_slice/3_gplace.def FLOW_DIR="$PWD/flow" \
-  PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}" \
-  openroad -no_init -no_splash -threads 4 -exit scripts/check_targets.tcl
-step target_faults bash tests/targets/planted_faults.sh build/qhe_slice/3_gplace.def
+  # Run the slice's design, bench, coverage and mutants
+  step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,coverage,mutants \
+    -j "$share" --out "$signoff_dir/slice_bench"
+}
 
-# Scan shift through every chain of the placed slice, and the broken chains the check must fail
-step scan require build/qhe_slice/3_gplace.v \
-  "$make_command" LEVEL=qhe_slice scan-flush SCAN_NETLIST=build/qhe_slice/3_gplace.v
-step scan_faults require build/qhe_slice/3_gplace.v bash tests/scan/broken_chain.sh build/qhe_slice/3_gplace.v
+# Synthesis of both levels, the slice through global placement, and the
+# checks of those netlists and layouts, in order
+flow_lane() {
+  lane_threads "$share"
 
-# No control output unknown after reset, on the RTL of each level, and the missing resets the check must catch
-step xprop_slice "$make_command" LEVEL=qhe_slice VIEW=rtl xprop
-step xprop_engine "$make_command" LEVEL=qhe_engine VIEW=rtl xprop
-step xprop_faults bash tests/xprop/unreset.sh build/xprop_unreset
+  # Build the slice through global placement, with the flow's own checks
+  step flow "$make_command" ci-flow
+
+  # Check the constraints: the slice on its placed DEF, the top on its synthesized netlist
+  step engine_synth "$make_command" synth LEVEL=qhe_engine
+  step slice_early require build/qhe_slice/3_gplace.def \
+    signoff run signoff/qhe_slice.toml --early build/qhe_slice/3_gplace.def -j "$share" --out "$signoff_dir/slice_early"
+  step engine_early require build/qhe_engine/1_synth.v \
+    signoff run signoff/qhe_engine.toml --early build/qhe_engine/1_synth.v -j "$share" --out "$signoff_dir/engine_early"
+
+  # Prove the placed netlist equal to the RTL
+  step equiv "$make_command" equiv
+
+  # Check the floorplan and scan targets of the placed slice, and plant faults that the check must catch
+  step targets require build/qhe_slice/3_gplace.def \
+    env LEVEL=qhe_slice DEF_FILE=build/qhe_slice/3_gplace.def FLOW_DIR="$PWD/flow" \
+    PLATFORM_DIR="${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}" \
+    openroad -no_init -no_splash -threads "$share" -exit scripts/check_targets.tcl
+  step target_faults bash tests/targets/planted_faults.sh build/qhe_slice/3_gplace.def
+
+  # Shift through every chain of the placed slice, and break chains that the check must fail
+  step scan require build/qhe_slice/3_gplace.v \
+    "$make_command" LEVEL=qhe_slice scan-flush SCAN_NETLIST=build/qhe_slice/3_gplace.v
+  step scan_faults require build/qhe_slice/3_gplace.v bash tests/scan/broken_chain.sh build/qhe_slice/3_gplace.v
+}
+
+steps=(engine_bench model xprop_slice xprop_engine xprop_faults slice_bench
+  flow engine_synth slice_early engine_early equiv targets target_faults scan scan_faults)
+
+# Start the lanes and wait for all three
+engine_lane &
+simulation_lane &
+flow_lane &
+wait
+
+# Count every step, in a fixed order; a step that left no result failed
+passed=0
+failed=0
+failures=()
+echo "ci: results"
+for name in "${steps[@]}"; do
+  verdict="FAIL"
+  detail="left no result"
+  if [ -f "$log_dir/$name.result" ]; then
+    read -r verdict seconds < "$log_dir/$name.result"
+    detail="in $seconds s"
+  fi
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  printf 'ci:   %-14s %s %s\n' "$name" "$verdict" "$detail"
+done
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"

@@ -18,7 +18,7 @@ work="$(mktemp -d)"
 trap 'rm -rf "$work"' EXIT
 
 check() {
-  DEF_FILE="$1" openroad -no_init -no_splash -threads 4 -exit scripts/check_targets.tcl 2>&1 | grep '^targets:' || true
+  DEF_FILE="$1" openroad -no_init -no_splash -threads "${TARGETS_THREADS:-4}" -exit scripts/check_targets.tcl 2>&1 | grep '^targets:' || true
 }
 
 # Run the check on the clean copy once
