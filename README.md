@@ -106,8 +106,10 @@ global placement with the flow's checks, the early constraint checks,
 equivalence of the placed slice netlist against the RTL, the floorplan and
 scan target checks, the scan shift through every chain of the placed slice,
 the four-state reset check on the RTL of both levels, and the planted faults
-that the project's checks must catch. It ends with a line `N passed, N
-failed`.
+that the project's checks must catch. The checks run in three lanes side by
+side (the engine's bench and mutants, the slice's bench with the simulations,
+and the slice's layout with its checks), which share `CI_THREADS` threads, 15
+by default. It ends with a line `N passed, N failed`.
 
 The sign-off of both levels from a clean checkout is:
 
