@@ -5,15 +5,17 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(LAYOUT_THREADS)
-set layout $::env(BUILD_DIR)/7_final.odb
+set layout $::env(HANDOFF_DATABASE)
 set out $::env(HANDOFF_OUT)
 set view $::env(HANDOFF_VIEW)
 file mkdir $out
+flow_step "handoff: $view of $top from $layout"
 
 # Write the abstract of the finished layout
 if {$view eq "lef"} {
   read_db $layout
   write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  flow_step "handoff: $out/$top.lef"
   exit
 }
 

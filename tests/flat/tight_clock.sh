@@ -11,8 +11,8 @@ passed=0
 failed=0
 
 # Run the check on functional mode at the slow corner alone, in a folder of
-# its own; extra make arguments (BUILD, HANDOFF_OUT) come from the command
-# line, and the test's own settings follow them so that they win
+# its own; extra make arguments (BUILD, HANDOFF_ROOT, STATE) come from the
+# command line, and the test's own settings follow them so that they win
 flat_check() {
   local name="$1"
   shift

@@ -128,8 +128,10 @@ and flat timing of the top with the slices' own netlists and parasitics
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
 only when its inputs' content changes; `eco` is the top's), `make views` (the
-slice's abstract and timing views for the top), `make handoff LEVEL=...`
-(GDS, LEF, Liberty and SPEF per corner, netlist and SDC of a level),
+slice's abstract and timing views for the top), `make handoff LEVEL=...
+STATE=frozen|eco` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC of
+a level, with a manifest, in `build/handoff/<level>/<state>/`; eco takes the
+ECO's layout from `build/<level>_eco/`),
 `make model-test` and `make picture LEVEL=... STAGE=... [DETAIL="x0 y0 x1 y1"]`.
 
 ## Layout
