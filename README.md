@@ -106,8 +106,10 @@ global placement with the flow's checks, the early constraint checks,
 equivalence of the placed slice netlist against the RTL, the floorplan and
 scan target checks, the scan shift through every chain of the placed slice,
 the four-state reset check on the RTL of both levels, and the planted faults
-that the project's checks must catch. It ends with a line `N passed, N
-failed`.
+that the project's checks must catch. The checks run in three lanes side by
+side (the engine's bench and mutants, the slice's bench with the simulations,
+and the slice's layout with its checks), which share `CI_THREADS` threads, 15
+by default. It ends with a line `N passed, N failed`.
 
 The sign-off of both levels from a clean checkout is:
 
@@ -126,8 +128,10 @@ and flat timing of the top with the slices' own netlists and parasitics
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
 only when its inputs' content changes; `eco` is the top's), `make views` (the
-slice's abstract and timing views for the top), `make handoff LEVEL=...`
-(GDS, LEF, Liberty and SPEF per corner, netlist and SDC of a level),
+slice's abstract and timing views for the top), `make handoff LEVEL=...
+STATE=frozen|eco` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC of
+a level, with a manifest, in `build/handoff/<level>/<state>/`; eco takes the
+ECO's layout from `build/<level>_eco/`),
 `make model-test` and `make picture LEVEL=... STAGE=... [DETAIL="x0 y0 x1 y1"]`.
 
 ## Layout
