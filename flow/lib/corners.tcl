@@ -21,14 +21,22 @@ proc flow_extract {} {
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules -for_timing
 }
 
-# Worst setup and hold slack of each corner, in ps, printed and written as
-# name value lines
+# Worst setup and hold slack of each corner over every path group, in ps,
+# printed and written as name value lines
 proc flow_report_corners {stage corners file} {
   set out [open $file w]
   foreach corner $corners {
     foreach {kind delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      set slack none
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "none" || $path_slack < $slack} {
+          set slack $path_slack
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [format %.1f $slack]
+      }
       puts $out "${kind}_slack_${corner}_ps $slack"
       puts "flow: $stage ${kind}_slack_${corner}_ps $slack"
     }
