@@ -165,8 +165,9 @@ proc flow_read_sdc_strict {file} {
   return $::flow_sdc_misses
 }
 
-# Registers right behind the given ports: flops that an input reaches, or
-# that drive an output, through buffers and inverters alone
+# Registers right behind the given ports: flops whose data input an input
+# reaches, or whose output drives an output, through buffers and inverters
+# and at most one other gate, such as an enable mux or a reset gate
 proc flow_port_registers {pattern} {
   set block [ord::get_db_block]
   set found {}
@@ -174,29 +175,58 @@ proc flow_port_registers {pattern} {
     if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set paths [list [list [$bterm getNet] 0]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 5 && [llength $paths] > 0} {incr depth} {
       set next {}
-      foreach net $nets {
+      foreach path $paths {
+        lassign $path net gates
         foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+          set outward [expr {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
           if {!$outward} {
             continue
           }
-          if {[regexp {^(DFF|SDF)} $master]} {
-            lappend found $inst
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            foreach other [$inst getITerms] {
-              if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
-                lappend next [$other getNet]
-              }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          set name [$master getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[regexp {^(DFF|SDF)} $name]} {
+            if {$pin in {D Q QN}} {
+              lappend found $inst
+            }
+            continue
+          }
+          if {[$master isBlock] || [regexp {^(ICG|TIE|DHL|DLL)} $name]} {
+            continue
+          }
+          set passed $gates
+          if {![regexp {^(BUF|INV|HB)} $name]} {
+            incr passed
+          }
+          if {$passed > 1} {
+            continue
+          }
+
+          # Go on through the gate's other signal pins, outputs for an
+          # input port and inputs for an output port
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || $other_net eq $net || [$other getSigType] ne "SIGNAL"} {
+              continue
+            }
+            if {($input && ![$other isOutputSignal]) || (!$input && ![$other isInputSignal])} {
+              continue
+            }
+            set key "[$other_net getName] $passed"
+            if {![dict exists $seen $key]} {
+              dict set seen $key 1
+              lappend next [list $other_net $passed]
             }
           }
         }
       }
-      set nets $next
+      set paths $next
     }
   }
   return [lsort -unique $found]
