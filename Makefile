@@ -175,7 +175,8 @@ $(B)/7_final.def $(B)/7_final.v: $(B)/7_final.odb
 # Stream the final DEF to GDS with the flow's own merge script: the kit's cell
 # layouts go into the DEF's cells, and the SRAMs, of which the kit holds only
 # abstracts, stay empty cells. The pin shapes are then drawn on their metal
-# layers too, so that wires of the level above end on metal.
+# layers too, so that wires of the level above end on metal, and the GDS is
+# written without time stamps, so that the same DEF streams to the same bytes.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

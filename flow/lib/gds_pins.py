@@ -23,5 +23,9 @@ for index in layout.layer_indexes():
 if copied == 0:
     raise SystemExit("gds: no pin shapes found in " + in_file)  # noqa: F821
 
-layout.write(out_file)  # noqa: F821
+# Write no time stamps, so that the same layout always gives the same bytes
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out_file, options)  # noqa: F821
 print("gds: copied {} pin shapes to datatype {} in {}".format(copied, DRAWN_DATATYPE, out_file))  # noqa: F821
