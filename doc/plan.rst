@@ -632,7 +632,13 @@ LVT only, so hold at the fast corner never rests on the fastest sequential
 cells and the update's ban on SLVT sequential cells touches no flop. Timing
 repair may use SLVT combinational cells, at most 35% of cells, and after
 routing a recovery pass returns SLVT cells with slack to LVT. About 1% spare
-cells are placed after global placement.
+cells are placed after global placement, once the cells are legal, in
+clusters named ``spare_*`` spread over each level's logic. A cluster holds
+NAND, NOR, inverter, buffer, AOI, OAI and AO22 gates (the kit has no mux, so
+an AO22 and an inverter stand in for one) and one flop. Every input is on the
+cluster's own low tie, and the flop is clocked like the nearest register.
+Optimization leaves the gates and ties alone, and the flop stays free for the
+clock tree.
 
 The update bans the smallest drive of every SLVT combinational cell (every
 SLVT instance of a family with one drive) and raises wire capacitance by 12% on

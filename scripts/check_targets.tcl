@@ -104,6 +104,10 @@ proc is_scan_flop {name} {
   return [regexp {^SDF} $name]
 }
 
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_repeater {name} {
   return [regexp {^(BUF|INV|HB|CKINV)} $name]
 }
@@ -633,6 +637,9 @@ target "scan chains" {
   set plain 0
   foreach inst $std_cells {
     set name [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+      continue
+    }
     if {[is_scan_flop $name]} {
       incr flops
       if {![dict exists $chained [$inst getName]]} {
@@ -693,6 +700,172 @@ proc read_start_layout {file} {
   return [[$start_db getChip] getBlock]
 }
 
+# The placed scan netlist beside a finished layout, read once
+proc start_file {} {
+  global def_file
+  if {[info exists ::env(START_DEF_FILE)]} {
+    return $::env(START_DEF_FILE)
+  }
+  return [file join [file dirname $def_file] 3_gplace.def]
+}
+
+proc start_layout {} {
+  global start_block
+  if {![info exists start_block]} {
+    puts "targets: reading the placed scan netlist from [start_file]"
+    set start_block [read_start_layout [start_file]]
+  }
+  return $start_block
+}
+
+# Spare cells, added at placement: about 1% of the placed cells, each kind
+# that a functional ECO needs, inputs tied low and flops clocked, a spare
+# within reach of every cell, and none over a macro or the TSV field. The
+# top's logic lies in strips and channels around the slices, so its reach is
+# longer.
+set spare_kinds {NAND {^NAND} NOR {^NOR} INV {^INV} BUF {^BUF} AOI {^AOI} mux {^AO22} flop {^DFF}}
+set spare_reach [expr {$level eq "qhe_slice" ? 50.0 : 150.0}]
+if {$stage in {floorplan gplace}} {
+  puts "targets: note spare cells are added at placement, after this stage"
+} else {
+  target "spare cells" {
+    set spares {}
+    set ties {}
+    foreach inst $std_cells {
+      if {![is_spare $inst]} {
+        continue
+      }
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        lappend ties $inst
+      } else {
+        lappend spares $inst
+      }
+    }
+    set start [start_layout]
+    set placed 0
+    set placed_names [dict create]
+    foreach inst [$start getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![is_physical $master] && ![is_spare $inst]} {
+        incr placed
+        dict set placed_names [$inst getName] 1
+      }
+    }
+    if {$placed == 0} {
+      error "no placed cells in the start layout"
+    }
+    set share [expr {100.0 * [llength $spares] / $placed}]
+    report [expr {$share >= 0.8 && $share <= 1.2}] "spare count" \
+      "[llength $spares] spares and [llength $ties] ties, [fmt $share]% of $placed placed cells" "1% +- 0.2"
+
+    set counts [dict create]
+    foreach {kind pattern} $spare_kinds {
+      dict set counts $kind 0
+    }
+    foreach inst $spares {
+      foreach {kind pattern} $spare_kinds {
+        if {[regexp $pattern [[$inst getMaster] getName]]} {
+          dict incr counts $kind
+        }
+      }
+    }
+    set missing {}
+    dict for {kind count} $counts {
+      if {$count == 0} {
+        lappend missing $kind
+      }
+    }
+    report [expr {[llength $spares] > 0 && [llength $missing] == 0}] "spare mix" \
+      [join [lmap {kind count} $counts {string cat $kind " " $count}] ", "] "every kind present"
+
+    # Inputs on a tie net alone, flop clocks from a clock port
+    set clock_ports {core_clk}
+    if {$level eq "qhe_engine"} {
+      lappend clock_ports fe_clk
+    }
+    set faults {}
+    foreach inst $spares {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} {
+          continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getSigType] eq "CLOCK"} {
+          if {[clock_root $iterm] ni $clock_ports} {
+            lappend faults "$pin not clocked from [join $clock_ports { or }]"
+          }
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "$pin open"
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[[$other getInst] getMaster] getName]
+          }
+        }
+        if {[llength $drivers] != 1 || ![string match TIE* [lindex $drivers 0]] || [llength [$net getBTerms]] > 0} {
+          lappend faults "$pin not on a tie net"
+        }
+      }
+    }
+    report [expr {[llength $spares] > 0 && [llength $faults] == 0}] "spare inputs tied" \
+      [expr {[llength $faults] ? "[llength $faults] faults, first: [lindex $faults 0]" : "every input tied, every flop clocked"}] \
+      "tie cells only, flops on [join $clock_ports { or }]"
+
+    # Spread: cluster centres, the farthest cell of the placed netlist from
+    # them (repair and clock buffers aside), and no spare on a macro or in the
+    # TSV field and its halo
+    set centres [dict create]
+    set covered {}
+    foreach inst $spares {
+      regexp {^spare_([0-9]+)_} [$inst getName] -> cluster
+      lassign [$inst getLocation] x y
+      dict lappend centres $cluster [list $x $y]
+      set box [$inst getBBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      foreach macro $macros {
+        set other [$macro getBBox]
+        if {[overlaps [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]] {*}$corners]} {
+          lappend covered "[$inst getName] on [$macro getName]"
+        }
+      }
+      if {[llength $halo_box] > 0 && [overlaps $halo_box {*}$corners]} {
+        lappend covered "[$inst getName] in the TSV field"
+      }
+    }
+    set points [lmap {cluster places} $centres {
+      list [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}] \
+           [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    }]
+    set farthest 0.0
+    set far_cell ""
+    foreach inst $std_cells {
+      if {![dict exists $placed_names [$inst getName]] || [llength $points] == 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest 1e18
+      foreach point $points {
+        lassign $point px py
+        set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set far_cell [$inst getName]
+      }
+    }
+    set farthest [um $farthest]
+
+    report [expr {[llength $points] > 0 && $farthest <= $spare_reach && [llength $covered] == 0}] "spare spread" \
+      "[dict size $centres] clusters, farthest cell [fmt $farthest] um (x plus y) away[expr {$far_cell ne "" ? " ($far_cell)" : ""}], [llength $covered] spares on macros or the TSV field" \
+      "$spare_reach um, none on macros or the field"
+  }
+}
+
 # Utilization: the slice starts at 52% on the placed scan netlist before repair, and the finished
 # layout's figure is reported beside it
 target "utilization" {
@@ -704,13 +877,8 @@ target "utilization" {
       puts "targets: note utilization [fmt $utilization]% of [fmt $core_area] um2"
     }
   } elseif {$stage eq "final"} {
-    if {[info exists ::env(START_DEF_FILE)]} {
-      set start_file $::env(START_DEF_FILE)
-    } else {
-      set start_file [file join [file dirname $def_file] 3_gplace.def]
-    }
-    puts "targets: reading the placed scan netlist from $start_file"
-    lassign [used_area [read_start_layout $start_file]] start start_core
+    set start_file [start_file]
+    lassign [used_area [start_layout]] start start_core
     if {$level eq "qhe_slice"} {
       report [expr {abs($start - 52.0) <= 2.0}] "utilization" \
         "[fmt $start]% of [fmt $start_core] um2 at the start ([file tail $start_file]), [fmt $utilization]% finished" "52% +- 2 at the start"

@@ -105,12 +105,16 @@ proc flow_report_stage {stage file} {
   set area [flow_area_by_kind]
   set cells 0
   set slvt 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
@@ -119,6 +123,7 @@ proc flow_report_stage {stage file} {
     stage $stage \
     instances [llength [$block getInsts]] \
     cells $cells \
+    spare_cells $spares \
     slvt_pct [format %.2f [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]] \
     cell_area_um2 [format %.1f [dict get $area cells]] \
     macro_area_um2 [format %.1f [dict get $area macros]] \
@@ -230,6 +235,228 @@ proc flow_port_registers {pattern} {
     }
   }
   return [lsort -unique $found]
+}
+
+# Spare cells for a functional ECO, placed as clusters of the given masters,
+# each with its inputs on a low tie of its own. A quarter of the clusters
+# stand at equal shares of the logic cells, and the rest, one at a time, at
+# the cell farthest from any cluster, so that sparse logic gets spares too.
+# Gates and ties are dont_touch. A spare flop is left free, because the tree
+# builder stops on a dont_touch sink, and takes the clock of the nearest
+# register.
+proc flow_insert_spares {share masters tie_master bin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin_size [expr {round($bin * $dbu)}]
+  set margin [expr {round(1.0 * $dbu)}]
+
+  # Collect the areas that take no cell
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Collect the logic cells, those clear of them, and the registers
+  set logic {}
+  set cells {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend logic [list $x $y]
+    if {[regexp {^SDF} [$master getName]]} {
+      lappend registers [list $x $y $inst]
+    }
+    set clear 1
+    foreach box $keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend cells [list $x $y]
+    }
+  }
+  set total [llength $cells]
+  if {$total == 0 || [llength $registers] == 0} {
+    error "spares: no logic cells or registers to place spares among"
+  }
+  set clusters [expr {max(2, round($share * [llength $logic] / [llength $masters]))}]
+
+  # Take the cells bin by bin, the rows of bins in alternate directions
+  set bins [dict create]
+  foreach cell $cells {
+    lassign $cell x y
+    dict lappend bins [list [expr {$y / $bin_size}] [expr {$x / $bin_size}]] $cell
+  }
+  set walk {}
+  foreach row [lsort -integer -unique [lmap key [dict keys $bins] {lindex $key 0}]] {
+    set keys {}
+    foreach key [dict keys $bins] {
+      if {[lindex $key 0] == $row} {
+        lappend keys $key
+      }
+    }
+    set sense [expr {[llength $walk] % 2 ? "decreasing" : "increasing"}]
+    lappend walk {*}[lsort -integer -$sense -index 1 $keys]
+  }
+  set ordered {}
+  foreach key $walk {
+    lappend ordered {*}[lsort -integer -index 0 [dict get $bins $key]]
+  }
+
+  # Place a quarter at equal shares
+  set shared [expr {max(1, $clusters / 4)}]
+  set centres {}
+  for {set cluster 0} {$cluster < $shared} {incr cluster} {
+    lappend centres [lindex $ordered [expr {int(($cluster + 0.5) * $total / $shared)}]]
+  }
+
+  # Place the rest, one at a time, at the clear cell nearest to the logic
+  # cell farthest from every cluster
+  set distances {}
+  foreach cell $logic {
+    lassign $cell x y
+    set nearest 1e18
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    }
+    lappend distances $nearest
+  }
+  while {[llength $centres] < $clusters} {
+    set farthest 0
+    for {set index 1} {$index < [llength $logic]} {incr index} {
+      if {[lindex $distances $index] > [lindex $distances $farthest]} {
+        set farthest $index
+      }
+    }
+    lassign [lindex $logic $farthest] fx fy
+    set best 1e18
+    foreach cell $cells {
+      lassign $cell x y
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set centre $cell
+      }
+    }
+    lappend centres $centre
+    lassign $centre cx cy
+    for {set index 0} {$index < [llength $logic]} {incr index} {
+      lassign [lindex $logic $index] x y
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < [lindex $distances $index]} {
+        lset distances $index $distance
+      }
+    }
+  }
+
+  # Regions take no other cells, so a cluster inside one joins its group
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+
+  set tie [$db findMaster $tie_master]
+  set tie_pin ""
+  foreach mterm [$tie getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      set tie_pin [$mterm getName]
+    }
+  }
+  set created 0
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    lassign [lindex $centres $cluster] x y
+
+    # Clock the flop from the root of the nearest register
+    set nearest ""
+    set best 1e18
+    foreach register $registers {
+      lassign $register rx ry inst
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    set clock_port [scan_clock_root [$nearest findITerm CLK]]
+    if {$clock_port eq ""} {
+      error "spares: no clock root for [$nearest getName]"
+    }
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set group NULL
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 fence_group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set group $fence_group
+      }
+    }
+
+    # Create the tie and the gates side by side, inputs tied low
+    set tie_inst [odb::dbInst_create $block $tie spare_${cluster}_tie]
+    set tie_net [odb::dbNet_create $block spare_${cluster}_low]
+    [$tie_inst findITerm $tie_pin] connect $tie_net
+    $tie_inst setLocation $x $y
+    $tie_inst setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $tie_inst
+    }
+    set cursor [expr {$x + [$tie getWidth]}]
+    for {set position 0} {$position < [llength $masters]} {incr position} {
+      set name [lindex $masters $position]
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} {
+        error "spares: no master $name"
+      }
+      set inst [odb::dbInst_create $block $master spare_${cluster}_$position]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch [$iterm getSigType] {
+          CLOCK {
+            $iterm connect $clock_net
+          }
+          SIGNAL {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      $inst setLocation $cursor $y
+      $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+      if {![$master isSequential]} {
+        $inst setDoNotTouch 1
+      }
+      set cursor [expr {$cursor + [$master getWidth]}]
+      incr created
+    }
+    $tie_inst setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+  }
+  global_connect
+  flow_step "spares: $created cells in $clusters clusters for [llength $logic] cells"
+  return $created
 }
 
 # Keep the given instances inside a box (um); other cells may share it

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set out $::env(BUILD_DIR)
@@ -16,6 +17,14 @@ set_dont_use [flow_dont_use_cells]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
+detailed_placement
+
+# Add spare cells, one in a hundred, among the legalized cells; the kit has
+# no mux cell, so an AO22 with a spare inverter stands in for one
+set spare_masters [lmap name {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 BUFx2 AOI21x1 OAI21x1 AOI22x1 AO22x1 DFFHQNx1} {
+  string cat $name _ASAP7_75t_L
+}]
+flow_insert_spares 0.01 $spare_masters [lindex $tie_low 0] 20.0
 detailed_placement
 
 # Repair setup with the margin the later kit update needs

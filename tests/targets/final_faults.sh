@@ -78,6 +78,19 @@ replace_on() {
     END { if (!done) exit 1 }' "$input" > "$output"
 }
 
+# Take every spare cell out of a DEF, with its pins on the nets
+drop_spares() {
+  local input="$1" output="$2" count
+  count="$(awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $1 == "-" && $2 ~ /^spare_/ { n++ } END { print n + 0 }' "$input")"
+  awk -v removed="$count" '
+    /^COMPONENTS/ { inside = 1; print "COMPONENTS " $2 - removed " ;"; next }
+    /^END COMPONENTS/ { inside = 0 }
+    inside && $1 == "-" && $2 ~ /^spare_/ { skipping = 1 }
+    skipping { if ($0 ~ /;[[:space:]]*$/) skipping = 0; next }
+    { gsub(/\( spare_[^ ]+ [^ ]+ \) ?/, ""); print }' "$input" > "$output"
+  echo "faults: took $count spare cells out of $(basename "$output")"
+}
+
 for level in $levels; do
   def_file="$build/$level/7_final.def"
   echo "faults: clean run of $level on $def_file"
@@ -142,6 +155,11 @@ if [[ " $levels " == *" qhe_slice "* ]]; then
   replace_on ' fakeram_256x64 + FIXED' '[)] (N|FN|S|FS) ;' ') W ;' "$def_file" "$work/macro_turned.def"
   expect_caught qhe_slice macro_turned "macro orientation" "$work/macro_turned.def"
   rm -f "$work/macro_turned.def"
+
+  # Lose the spare cells
+  drop_spares "$def_file" "$work/slice_no_spares.def"
+  expect_caught qhe_slice slice_no_spares "spare count" "$work/slice_no_spares.def"
+  rm -f "$work/slice_no_spares.def"
 fi
 
 if [[ " $levels " == *" qhe_engine "* ]]; then
@@ -206,6 +224,11 @@ if [[ " $levels " == *" qhe_engine "* ]]; then
     { print }' "$def_file" > "$work/dp_south.def"
   expect_caught qhe_engine dp_south "pin sides" "$work/dp_south.def"
   rm -f "$work/dp_south.def"
+
+  # Lose the spare cells
+  drop_spares "$def_file" "$work/top_no_spares.def"
+  expect_caught qhe_engine top_no_spares "spare count" "$work/top_no_spares.def"
+  rm -f "$work/top_no_spares.def"
 fi
 
 # Clock checks: copies of the slice's constraints, timed through the make targets
