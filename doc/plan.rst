@@ -271,8 +271,10 @@ balanced to the slices' internal insertion delay from their timing views, so
 flops at both ends of a crossing path see the same arrival. ``fe_clk`` serves
 the south strip and the FIFO write sides in the band. Port registers are kept
 within 30 ps of their clock's mean arrival. Clock nets use a non-default rule
-of double width and spacing on M4 and above. Scan shift runs both clocks at
-100 MHz.
+of double spacing at minimum width on M4 and above. The width is not doubled,
+because the kit's table of wire widths has no width of twice the minimum on M4
+to M7 (M4 and M5 allow 24 nm and then 120 nm, M6 and M7 32 nm and then
+160 nm). Scan shift runs both clocks at 100 MHz.
 
 The two clocks are asynchronous in the constraints. The only paths between
 them are the Gray-coded pointers, the drop counters, the control-drop flags and
