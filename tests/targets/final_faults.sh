@@ -78,15 +78,24 @@ replace_on() {
     END { if (!done) exit 1 }' "$input" > "$output"
 }
 
-# Take every spare cell out of a DEF, with its pins on the nets
+# Take every spare cell out of a DEF, with its pins on the nets and its
+# place in the groups of the regions
 drop_spares() {
   local input="$1" output="$2" count
   count="$(awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $1 == "-" && $2 ~ /^spare_/ { n++ } END { print n + 0 }' "$input")"
   awk -v removed="$count" '
     /^COMPONENTS/ { inside = 1; print "COMPONENTS " $2 - removed " ;"; next }
     /^END COMPONENTS/ { inside = 0 }
+    /^GROUPS/ { groups = 1 }
+    /^END GROUPS/ { groups = 0 }
     inside && $1 == "-" && $2 ~ /^spare_/ { skipping = 1 }
     skipping { if ($0 ~ /;[[:space:]]*$/) skipping = 0; next }
+    groups && /spare_/ {
+      line = ""
+      for (i = 1; i <= NF; i++) if ($i !~ /^spare_/) line = line (line == "" ? "" : " ") $i
+      if (line != "") print "         " line
+      next
+    }
     { gsub(/\( spare_[^ ]+ [^ ]+ \) ?/, ""); print }' "$input" > "$output"
   echo "faults: took $count spare cells out of $(basename "$output")"
 }
