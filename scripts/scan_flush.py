@@ -630,6 +630,7 @@ def trace_level(design, sub_chains, misses):
     # Collect the scan elements: the level's scan flops and the chains of its blocks
     elements = {}
     unscanned = []
+    spares = []
     for name, (cell_name, _) in design.instances.items():
         kind = design.kind(name)
         if kind == "scan_flop":
@@ -641,6 +642,8 @@ def trace_level(design, sub_chains, misses):
                 "inversion": cell.inversion,
                 "length": 1,
             }
+        elif kind == "flop" and name.startswith("spare_"):
+            spares.append(name)
         elif kind in ("flop", "latch"):
             unscanned.append(name)
         elif kind == "block":
@@ -657,6 +660,8 @@ def trace_level(design, sub_chains, misses):
                 }
     if unscanned:
         misses.append(f"{len(unscanned)} sequential cells are no scan flops, such as {unscanned[0]}")
+    if spares:
+        progress(f"{len(spares)} spare flops in {module.name} stand off the chains")
     progress(f"{sum(1 for key in elements if key[0] == 'flop')} scan flops and "
              f"{sum(1 for key in elements if key[0] == 'block')} block chains in {module.name}")
 
