@@ -309,8 +309,10 @@ balanced to the slices' internal insertion delay from their timing views, so
 flops at both ends of a crossing path see the same arrival. ``fe_clk`` serves
 the south strip and the FIFO write sides in the band. Port registers are kept
 within 30 ps of their clock's mean arrival. Clock nets use a non-default rule
-of double width and spacing on M4 and above. Scan shift runs both clocks at
-100 MHz.
+of double spacing at minimum width on M4 and above. The width is not doubled,
+because the kit's table of wire widths has no width of twice the minimum on M4
+to M7 (M4 and M5 allow 24 nm and then 120 nm, M6 and M7 32 nm and then
+160 nm). Scan shift runs both clocks at 100 MHz.
 
 The two clocks are asynchronous in the constraints. The only paths between
 them are the Gray-coded pointers, the drop counters, the control-drop flags and
@@ -690,7 +692,13 @@ LVT only, so hold at the fast corner never rests on the fastest sequential
 cells and the update's ban on SLVT sequential cells touches no flop. Timing
 repair may use SLVT combinational cells, at most 35% of cells, and after
 routing a recovery pass returns SLVT cells with slack to LVT. About 1% spare
-cells are placed after global placement.
+cells are placed after global placement, once the cells are legal, in
+clusters named ``spare_*`` spread over each level's logic. A cluster holds
+NAND, NOR, inverter, buffer, AOI, OAI and AO22 gates (the kit has no mux, so
+an AO22 and an inverter stand in for one) and one flop. Every input is on the
+cluster's own low tie, and the flop is clocked like the nearest register.
+Optimization leaves the gates and ties alone, and the flop stays free for the
+clock tree.
 
 The update bans the smallest drive of every SLVT combinational cell (every
 SLVT instance of a family with one drive) and raises wire capacitance by 12% on
