@@ -43,9 +43,11 @@ proc clock_net_is_free {net} {
 }
 
 # Give each SRAM a clock buffer of its own beside its clock pin. The buffer
-# hangs on the nearest branch net of ungated buffers that arrives 30 to 70 ps
-# ahead of the registers, so that the SRAM is clocked with the registers
-# that read and write it and not after a leaf's long wire to the SRAM edge.
+# hangs on the branch net of ungated buffers, arriving 20 to 80 ps ahead of
+# the registers, that passes nearest to the pin (its driver or any of its
+# loads, since the router joins the new load where the net is closest), so
+# that the SRAM is clocked with the registers that read and write it and not
+# after a leaf's long wire to the SRAM edge.
 estimate_parasitics -placement
 set register_arrivals {}
 foreach pin [all_registers -clock_pins] {
@@ -80,9 +82,12 @@ foreach net [$block getNets] {
     continue
   }
   set ahead [expr {$register_arrival - $arrival}]
-  if {$ahead >= 30 && $ahead <= 70} {
-    lassign [$driver getLocation] x y
-    lappend branches [list $x $y $net]
+  if {$ahead >= 20 && $ahead <= 80} {
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [[$iterm getInst] getLocation]
+    }
+    lappend branches [list $points $net]
   }
 }
 flow_step "clock: [llength $branches] branch nets for the SRAM buffers"
@@ -101,11 +106,16 @@ foreach entry $sram_clocks {
   set best ""
   set best_distance 1e18
   foreach branch $branches {
-    lassign $branch x y net
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+    lassign $branch points net
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+        set best_x $x
+        set best_y $y
+      }
     }
   }
   if {$best eq ""} {
@@ -123,12 +133,26 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
   set leaf [odb::dbNet_create $block clknet_sram_$index]
   $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
+
+  # Halve a long stub with a relay buffer midway, because one buffer input
+  # at the end of 80 um or more of wire sees a slew over the clock rule
+  set source $best
+  if {$best_distance > 50.0 * $dbu} {
+    set relay [odb::dbInst_create $block $sram_buffer clkbuf_sram_${index}_relay]
+    set relay_net [odb::dbNet_create $block clknet_sram_${index}_relay]
+    $relay_net setSigType CLOCK
+    [$relay findITerm A] connect $best
+    [$relay findITerm Y] connect $relay_net
+    $relay setLocation [expr {($best_x + $bx) / 2}] [expr {($best_y + $py) / 2}]
+    $relay setPlacementStatus PLACED
+    set source $relay_net
+  }
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $leaf
   $pin connect $leaf
   $buffer setLocation $bx [expr {$py - [$sram_buffer getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  flow_step "clock: [$sram getName] on [$buffer getName] from [$best getName]"
+  flow_step "clock: [$sram getName] on [$buffer getName] from [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
   incr index
 }
 global_connect
