@@ -1,0 +1,37 @@
+# Static drop of the top's grid
+
+GRID_STAGE ?= 4_place
+GRID_OUT ?= $(BUILD)/qhe_engine/grid_$(GRID_STAGE)
+GRID_DEF = $(BUILD)/qhe_engine/$(GRID_STAGE).def
+GRID_SLICE_LEF = $(abspath $(SLICE_VIEWS)/qhe_slice.lef)
+
+# A slice takes its own run's 30.4 mW and the top's cells 8.1 mW, at 0.7 V
+GRID_SLICE_MW ?= 30.41
+GRID_TOP_MW ?= 8.08
+
+.PHONY: grid-sources grid-drop grid-ir
+
+# Place bumps on the stage's M9 straps
+grid-sources:
+	@mkdir -p $(GRID_OUT)
+	python3 scripts/bump_sources.py --def $(GRID_DEF) > $(GRID_OUT)/sources.toml
+
+# Break the drop down by layer with the grid's own network from M6 up
+grid-drop: grid-sources
+	OPENBLAS_NUM_THREADS=1 python3 scripts/grid_drop.py --def $(GRID_DEF) --lef $(SLICE_VIEWS)/qhe_slice.lef \
+	  --sources $(GRID_OUT)/sources.toml --slice-mw $(GRID_SLICE_MW) --top-mw $(GRID_TOP_MW) | tee $(GRID_OUT)/drop.txt
+
+# Solve each rail in OpenROAD, one thread a rail, both at once
+grid-ir: grid-sources
+	@for net in VDD VSS; do \
+	  ( cd $(GRID_OUT) && PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(GRID_SLICE_LEF) DEF=$(abspath $(GRID_DEF)) \
+	    NET=$$net SLICE_MW=$(GRID_SLICE_MW) TOP_MW=$(GRID_TOP_MW) SOURCES=sources.toml OUT=$$net \
+	    openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/scripts/grid_ir.tcl > $$net.log 2>&1 ) & \
+	done; wait
+	@for net in VDD VSS; do \
+	  grep -q "Percentage drop" $(GRID_OUT)/$$net.log || { echo "grid-ir: no result for $$net in $(GRID_OUT)/$$net.log"; exit 1; }; \
+	done
+	@for net in VDD VSS; do \
+	  echo "grid-ir: $$net $$(grep -h 'Worstcase IR drop' $(GRID_OUT)/$$net.log | awk '{print $$(NF-1)}') V," \
+	    "$$(grep -h 'Percentage drop' $(GRID_OUT)/$$net.log | awk '{print $$(NF-1)}') %"; \
+	done | tee $(GRID_OUT)/ir.txt
