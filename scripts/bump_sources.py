@@ -11,7 +11,7 @@ def parse_arguments():
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, with straps assumed under the bump columns")
     parser.add_argument("--def", dest="def_file", help="DEF of the engine, for the die and its M9 straps")
-    parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of each rail in um")
+    parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch of each rail in um, in both directions")
     parser.add_argument("--pad", type=float, default=16.0, help="length of M9 strap under one bump in um")
     parser.add_argument("--field", type=float, default=40.0, help="side of the TSV field in um")
     parser.add_argument("--halo", type=float, default=2.0, help="halo around the TSV field in um")
@@ -40,19 +40,33 @@ def main():
     arguments = parse_arguments()
     pitch = arguments.pitch
 
-    # Take the bump columns from the straps of each rail, or from the plan's grid
+    # Lay the bump columns on the plan's grid, staggered by half a pitch between the rails
     if arguments.def_file:
         (width, height), straps = read_def(arguments.def_file)
-        columns = {rail: sorted({strap[0] for strap in found}) for rail, found in straps.items()}
-        if not columns["VDD"] or not columns["VSS"]:
-            sys.exit("bump_sources: no M9 straps of VDD and VSS in %s" % arguments.def_file)
     elif arguments.die:
         width, height = arguments.die
         straps = None
-        columns = {"VDD": [pitch / 2 + pitch * index for index in range(int(width // pitch))],
-                   "VSS": [pitch + pitch * index for index in range(int((width - pitch / 2) // pitch))]}
     else:
         sys.exit("bump_sources: give --die or --def")
+    grid = {"VDD": [pitch / 2 + pitch * index for index in range(int(width // pitch))],
+            "VSS": [pitch + pitch * index for index in range(int((width - pitch / 2) // pitch))]}
+
+    # Put each column on the rail's M9 strap nearest to it
+    if straps is None:
+        columns = grid
+    else:
+        columns = {}
+        for rail in ("VDD", "VSS"):
+            strap_x = sorted({strap[0] for strap in straps[rail]})
+            if not strap_x:
+                sys.exit("bump_sources: no M9 straps of %s in %s" % (rail, arguments.def_file))
+            columns[rail] = []
+            for x in grid[rail]:
+                nearest = min(strap_x, key=lambda strap: abs(strap - x))
+                if abs(nearest - x) > pitch / 2:
+                    sys.exit("bump_sources: no %s strap within %.1f um of the bump column at %.3f" % (rail, pitch / 2, x))
+                if nearest not in columns[rail]:
+                    columns[rail].append(nearest)
 
     # Keep bumps clear of the TSV field, which sits a third of the way in and at half the height
     field_x = width / 3

@@ -176,7 +176,7 @@ flow_region output_stage [list $core_x0 [expr {$north_y + $slice_height}] $core_
 
 # Build the grid: rails on M1 and M2 and M5 and M6 straps in the top's own
 # rows, M7 straps over everything to reach the slices' M6 pins, and M8 and
-# M9 for the bumps (one a rail every 40 um). M6 to M7 and M8 to M9 vias keep
+# M9 at the kit's widest 2.0 um for the bumps. M6 to M7 and M8 to M9 vias keep
 # the cut pitches the kit's spacing rules need.
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
@@ -187,9 +187,26 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 40.0 -offset 10.0
+
+# Pitch M7 at an eighteenth of the column step, so that every slice has a VDD
+# and a VSS strap either side of its centre line. The IR analysis draws a
+# slice's current at the midpoints of its M6 pins, and without straps there
+# the pins themselves carried it sideways for 5 um.
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_pitch [expr {([lindex $column_x 1] - [lindex $column_x 0]) / 18}]
+set m7_offset [expr {fmod($slice_width / 2 - ($m7_width + $m7_spacing) / 2, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -starts_with POWER
+
+# Pack M8, which carries no signals, and put M9 under every bump column (one
+# strap in four) up to the die edge, so that the north row of bumps lands
+set bump_pitch 40.0
+set m9_pitch [expr {$bump_pitch / 4}]
+set m9_offset [expr {fmod($bump_pitch / 2 - [lindex $column_x 0], $m9_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch $m9_pitch -offset $m9_offset \
+  -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
