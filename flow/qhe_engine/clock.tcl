@@ -163,11 +163,49 @@ if {$delayed > 0} {
 source $::env(FLOW_DIR)/lib/scan.tcl
 scan_restitch $scan_domains $scan_max_length $::env(BUILD_DIR)/5_scan_chains.txt
 
-# Report the port registers' distance from their clock's mean arrival and
-# the slice registers' offsets
 set port_registers [dict create \
   core_clk [port_registers [get_ports {dp_ready scan_in*}] [get_ports {dp_valid dp_data* scan_out*}]] \
   fe_clk [port_registers [get_ports {fe_lane_* scan_in*}] [get_ports scan_out*]]]
+
+# Delay the fe_clk leaves that arrive well ahead of the lane registers. The
+# strip's leaves run along 700 um of the south edge, so the lane registers
+# come some 30 ps after the FIFO registers at the slow corner, and the port
+# budgets count from the mean of all of them. A buffer on a leaf adds about
+# 25 ps at the slow corner.
+set fe_arrivals [register_arrivals fe_clk max]
+set fe_mean [mean_of [dict values $fe_arrivals]]
+set port_arrivals {}
+foreach name [dict get $port_registers fe_clk] {
+  if {[dict exists $fe_arrivals $name]} {
+    lappend port_arrivals [dict get $fe_arrivals $name]
+  }
+}
+set port_mean [mean_of $port_arrivals]
+flow_step "clock: fe_clk port registers [format %.1f [expr {$port_mean - $fe_mean}]] ps from the mean at slow on average"
+if {$port_mean - $fe_mean > 20.0} {
+  set leaves [dict create]
+  dict for {name arrival} $fe_arrivals {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $arrival
+  }
+  set slowed 0
+  dict for {name arrivals} $leaves {
+    if {$port_mean - [mean_of $arrivals] < 15.0} {
+      continue
+    }
+    insert_buffer -buffer_cell $slice_buffer -net $name -buffer_name clkbuf_delay_$slowed -net_name clknet_delay_$slowed
+    incr slowed
+  }
+  global_connect
+  detailed_placement
+  assign_ndr -ndr clock_double -all_clocks
+  global_route
+  estimate_parasitics -global_routing
+  flow_step "clock: $slowed fe_clk leaves ahead of the lane registers delayed by a buffer"
+}
+
+# Report the port registers' distance from their clock's mean arrival and
+# the slice registers' offsets
 set figures [open $::env(BUILD_DIR)/5_cts_clock.txt w]
 set faults {}
 foreach {corner kind} {slow max fast min} {
