@@ -21,17 +21,23 @@ kit-update: $(KIT_UPDATE_FILES)
 kit-test:
 	PLATFORM_DIR=$(PLATFORM_DIR) KIT_TEST_DIR=$(BUILD)/kit_test bash tests/kit/kit_faults.sh
 
-# ECO of a level: the frozen routed layout is extracted and timed with the
-# updated kit, banned cells are swapped and setup repaired at the slow
-# corner, hold at the fast one, each on the extraction of the layout before
+# ECO of a level: the frozen routed layout, before fill, is extracted and
+# timed with the updated kit, banned cells are swapped and setup repaired at
+# the slow corner, hold at the fast one, each on the extraction of the layout
+# before. The ECO then fills the rows as the frozen final stage does.
 ECO_DIR = $(BUILD)/$(LEVEL)_eco
 FROZEN_DIR ?= $(BUILD)/$(LEVEL)
-FROZEN_DB ?= $(FROZEN_DIR)/7_final.odb
-FROZEN_DEF ?= $(FROZEN_DIR)/7_final.def
+FROZEN_DB ?= $(FROZEN_DIR)/$(ROUTED_STAGE).odb
+FROZEN_DEF ?= $(FROZEN_DIR)/$(ROUTED_STAGE).def
 SLICE_ECO_VIEWS := $(BUILD)/qhe_slice_eco/views
 SLICE_ECO_VIEW_FILES := $(SLICE_ECO_VIEWS)/qhe_slice.lef $(foreach corner,slow fast typical,$(SLICE_ECO_VIEWS)/qhe_slice_$(corner).lib)
 KIT_ECO_VIEWS_qhe_engine := $(SLICE_ECO_VIEW_FILES)
 KIT_ECO_SCRIPTS := flow/kit.tcl flow/kit_update.tcl $(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl) flow/stages/kit_eco.tcl $(ROUTER_HOOKS)
+
+# Margins of the repairs, in ps
+KIT_ECO_SETUP_MARGIN ?= 5
+KIT_ECO_HOLD_MARGIN ?= 8
+export KIT_ECO_SETUP_MARGIN KIT_ECO_HOLD_MARGIN
 
 # Run one step of the ECO: step, input database, name of its outputs, log
 # name, and the slice views to read
@@ -57,7 +63,7 @@ kit-dry-run: $(ECO_DIR)/frozen_slow.txt $(ECO_DIR)/frozen_fast.txt
 
 # Swaps and repairs, each routed
 $(ECO_DIR)/kit_eco.inputs: $(ECO_DIR)/frozen.spef $(KIT_ECO_VIEWS_$(LEVEL)) FORCE
-	$(call stamp,$(ECO_DIR)/frozen.spef $(FROZEN_DB) $(KIT_UPDATE_FILES) $(SDC) $(KIT_ECO_SCRIPTS) $(KIT_ECO_VIEWS_$(LEVEL)),$(LAYOUT_THREADS))
+	$(call stamp,$(ECO_DIR)/frozen.spef $(FROZEN_DB) $(KIT_UPDATE_FILES) $(SDC) $(KIT_ECO_SCRIPTS) $(KIT_ECO_VIEWS_$(LEVEL)),$(LAYOUT_THREADS) $(KIT_ECO_SETUP_MARGIN) $(KIT_ECO_HOLD_MARGIN))
 
 $(ECO_DIR)/1_setup.odb: $(ECO_DIR)/kit_eco.inputs
 	@echo "make: kit ECO of $(LEVEL): swaps and setup"
@@ -117,9 +123,10 @@ kit-eco: $(ECO_DIR)/7_final.gds $(ECO_DIR)/7_final_slow.txt $(ECO_DIR)/7_final_f
 	@cat $(ECO_DIR)/1_setup.txt $(ECO_DIR)/2_hold.txt | sed "s/^/kit-eco: $(LEVEL) /"
 
 # Targets of the ECO layout against the frozen one
+KIT_ECO_ABSTRACTS_qhe_slice := --frozen-lef $(SLICE_VIEWS)/qhe_slice.lef --eco-lef $(SLICE_ECO_VIEWS)/qhe_slice.lef
 kit-eco-check:
 	python3 scripts/check_eco.py --frozen $(FROZEN_DEF) --eco $(ECO_DIR)/7_final.def \
-	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt | tee $(ECO_DIR)/check_eco.txt
+	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_ECO_ABSTRACTS_$(LEVEL)) | tee $(ECO_DIR)/check_eco.txt
 
 kit-eco-test:
 	LEVEL=$(LEVEL) FROZEN_DEF=$(FROZEN_DEF) ECO_DEF=$(ECO_DIR)/7_final.def BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \

@@ -80,11 +80,39 @@ def pin_order(layout):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
 
 
+def read_abstract(path):
+    """Size and pin shapes of each macro in a LEF."""
+    macros = {}
+    macro = pin = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "MACRO":
+                macro = macros.setdefault(fields[1], {"size": None, "pins": {}})
+            elif macro is None:
+                continue
+            elif fields[0] == "SIZE":
+                macro["size"] = " ".join(fields[1:])
+            elif fields[0] == "PIN":
+                pin = macro["pins"].setdefault(fields[1], [])
+            elif fields[0] in ("LAYER", "RECT") and pin is not None:
+                pin.append(" ".join(fields))
+            elif fields[0] == "OBS":
+                pin = None
+    if not macros:
+        raise ValueError(f"{path}: no macro")
+    return macros
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--banned", required=True)
+    parser.add_argument("--frozen-lef")
+    parser.add_argument("--eco-lef")
     args = parser.parse_args()
 
     results = []
@@ -101,6 +129,10 @@ def main():
         frozen = read_def(args.frozen)
         say(f"ECO layout {args.eco}")
         eco = read_def(args.eco)
+        abstracts = None
+        if args.frozen_lef or args.eco_lef:
+            say(f"abstracts {args.frozen_lef} and {args.eco_lef}")
+            abstracts = (read_abstract(args.frozen_lef), read_abstract(args.eco_lef))
     except (OSError, ValueError) as error:
         say(f"FAIL run: {error}")
         return 1
@@ -124,6 +156,19 @@ def main():
     reordered = [edge for edge in frozen_order if frozen_order[edge] != eco_order[edge]]
     report(not reordered, "pin_order", f"{len(reordered)} edges reordered {' '.join(reordered)}".strip(),
            "0 edges reordered")
+
+    # Abstract of a partition: outline and pin shapes
+    if abstracts:
+        frozen_abstract, eco_abstract = abstracts
+        changed = sorted(f"{macro}/{pin}" for macro in frozen_abstract.keys() | eco_abstract.keys()
+                         for pin in (frozen_abstract.get(macro, {}).get("pins", {}).keys()
+                                     | eco_abstract.get(macro, {}).get("pins", {}).keys())
+                         if frozen_abstract.get(macro, {}).get("pins", {}).get(pin)
+                         != eco_abstract.get(macro, {}).get("pins", {}).get(pin))
+        sizes = [macro for macro in frozen_abstract
+                 if frozen_abstract[macro]["size"] != eco_abstract.get(macro, {}).get("size")]
+        report(not sizes, "abstract_size", f"{len(sizes)} changed {' '.join(sizes)}".strip(), "0 changed")
+        report(not changed, "abstract_pins", f"{len(changed)} changed {' '.join(changed[:5])}".strip(), "0 changed")
 
     # Macros and partitions stay where they are
     macros = [name for name, (master, _) in frozen["cells"].items()

@@ -163,13 +163,26 @@ if {$step eq "setup"} {
   flow_step "kit eco: $swapped banned instances swapped to LVT"
   kit_report_corner $out/${name}_swapped_$corner.txt
 
-  # Repair slew, capacitance and setup at the slow corner on the new wires
-  repair_design
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  # Repair slew, capacitance and setup at the slow corner, each only where it
+  # misses: the router pads hold and resizes for margin on any call, which
+  # would change cells that meet their targets
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {$electrical > 0} {
+    repair_design
+  }
+  set setup_margin [expr {[info exists ::env(KIT_ECO_SETUP_MARGIN)] ? $::env(KIT_ECO_SETUP_MARGIN) : 5}]
+  if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  }
   set output 1_setup
 } else {
-  # Repair hold at the fast corner, with a margin for the new wires
-  repair_timing -hold -hold_margin 8 -skip_cell_moves -skip_buffer_removal
+  # Repair hold at the fast corner where it misses, with a margin for the
+  # new wires
+  set hold_margin [expr {[info exists ::env(KIT_ECO_HOLD_MARGIN)] ? $::env(KIT_ECO_HOLD_MARGIN) : 8}]
+  if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_buffer_removal
+  }
   set output 2_hold
 }
 kit_report_corner $out/${output}_repaired_$corner.txt
