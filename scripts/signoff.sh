@@ -56,6 +56,15 @@ case " $levels " in
   *" qhe_engine "*) step flat_timing "$make_command" flat-timing ;;
 esac
 
+# Kit update ECO of each level on its frozen layout, then its own targets
+# and the sign-off command on the updated kit
+step kit_update "$make_command" kit-update
+for level in $levels; do
+  step "${level}_eco" "$make_command" LEVEL="$level" kit-eco
+  step "${level}_eco_targets" "$make_command" LEVEL="$level" kit-eco-check
+  step "${level}_eco_signoff" signoff run "signoff/${level}_eco.toml" -j "$jobs"
+done
+
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
 fi
