@@ -131,3 +131,20 @@ kit-eco-check:
 kit-eco-test:
 	LEVEL=$(LEVEL) FROZEN_DEF=$(FROZEN_DEF) ECO_DEF=$(ECO_DIR)/7_final.def BANNED=$(KIT_UPDATE_DIR)/banned_cells.txt \
 	  ECO_TEST_DIR=$(ECO_DIR)/faults bash tests/kit/eco_faults.sh
+
+# Trial of the ECO on a copy of the frozen slice with banned cells planted
+# (every 20th cell whose SLVT twin is banned) and margins that make both
+# repairs work, checked against the planted copy
+KIT_TRIAL_DIR ?= $(BUILD)/kit_trial
+KIT_TRIAL_FROZEN := $(KIT_TRIAL_DIR)/qhe_slice/$(ROUTED_qhe_slice)
+.PHONY: kit-eco-trial
+kit-eco-trial: $(KIT_UPDATE_FILES)
+	@mkdir -p $(KIT_TRIAL_DIR)/qhe_slice
+	PLANT_INPUT=$(BUILD)/qhe_slice/$(ROUTED_qhe_slice).odb PLANT_OUTPUT=$(KIT_TRIAL_FROZEN).odb PLANT_EVERY=20 \
+	  $(PNR_CMD) -log $(KIT_TRIAL_DIR)/plant.log tests/kit/plant_banned.tcl > /dev/null
+	@grep '^plant: [0-9]* banned' $(KIT_TRIAL_DIR)/plant.log
+	$(MAKE) --no-print-directory LEVEL=qhe_slice FROZEN_DIR=$(KIT_TRIAL_DIR)/qhe_slice ECO_DIR=$(KIT_TRIAL_DIR)/qhe_slice_eco \
+	  KIT_ECO_SETUP_MARGIN=40 KIT_ECO_HOLD_MARGIN=15 \
+	  $(foreach name,frozen_slow frozen_fast 7_final_slow 7_final_fast,$(KIT_TRIAL_DIR)/qhe_slice_eco/$(name).txt)
+	python3 scripts/check_eco.py --frozen $(KIT_TRIAL_FROZEN).def --eco $(KIT_TRIAL_DIR)/qhe_slice_eco/7_final.def \
+	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt | tee $(KIT_TRIAL_DIR)/check_eco.txt
