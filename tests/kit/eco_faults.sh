@@ -56,5 +56,26 @@ awk '/^PINS/ { inside = 1 } inside && !done && /PLACED \(/ { match($0, /PLACED \
   "$ECO_DEF" > "$work/moved_pin.def"
 expect_caught moved_pin pins
 
+# Two pins of one edge swapped, so that their order changes
+python3 - "$ECO_DEF" "$work/swapped_pins.def" <<'PY'
+import re, sys
+lines = open(sys.argv[1]).read().split("\n")
+inside = False
+by_row = {}
+for number, line in enumerate(lines):
+    if line.startswith("PINS"):
+        inside = True
+    elif line.startswith("END PINS"):
+        break
+    elif inside and (match := re.search(r"PLACED \( ([-0-9]+) ([-0-9]+) \)", line)):
+        by_row.setdefault(match[2], []).append((number, match[1]))
+pair = next(row for row in by_row.values() if len({x for _, x in row}) > 1)
+(first, first_x), (second, second_x) = pair[0], next(entry for entry in pair if entry[1] != pair[0][1])
+lines[first] = lines[first].replace(f"PLACED ( {first_x} ", f"PLACED ( {second_x} ")
+lines[second] = lines[second].replace(f"PLACED ( {second_x} ", f"PLACED ( {first_x} ")
+open(sys.argv[2], "w").write("\n".join(lines))
+PY
+expect_caught swapped_pins pin_order
+
 echo "eco-test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
