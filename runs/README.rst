@@ -161,6 +161,28 @@ router's and the sign-off deck's judged markers.
      - 40,708
      - 296,956 die
      - `Top sign-off <engine_signoff.rst>`_
+   * - slice-eco-1
+     - slice
+     - kit update ECO, GDS, sign-off (logic, timing)
+     - 0 (+31.6)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router)
+     - 47,752
+     - 27,434 die
+     - `Kit update <kit_update.rst>`_
+   * - engine-eco-1
+     - top
+     - kit update ECO, GDS, sign-off (logic, timing)
+     - 0 (+86.4)
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0 (router)
+     - 40,708
+     - 296,956 die
+     - `Kit update <kit_update.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

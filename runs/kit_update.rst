@@ -1,0 +1,155 @@
+Late kit update: dry run and ECO
+================================
+
+The late kit release bans every SLVT sequential cell and the smallest drive
+of every SLVT combinational family, and raises wire capacitance by 12% on M1
+to M3 and 8% on M4 to M7. ``make kit-update`` derives the updated kit in
+``build/kit_update`` from the installed one and checks it. It lists 126
+banned cells out of the kit's 211 SLVT cells: 42 sequential (flops, scan
+flops, latches, clock gates) and the smallest drive of each of the 84
+combinational families. The ``f`` variants of the buffers are counted in the
+buffer family, so BUFx2 is its smallest drive. The layer RC of the flow and
+the extraction rules (coupling and fringe of every table on M1 to M7) are
+scaled, and resistance is left as it was. ``make kit-test`` plants four
+faults in copies of the derived kit (M2 at 1.08 in the layer RC, M5 at 1.12 in
+the extraction rules, the TIEHI family and the clock gates left off the
+banned list), and the check fails on each.
+
+Dry run
+-------
+
+Runs slice-eco-1 and engine-eco-1 (``make kit-dry-run``, then ``make
+kit-eco``) took the frozen routed layouts of slice-4 and engine-7 before fill
+(``6_route`` and ``6_eco``), extracted with the updated rules and timed one
+corner a session. Neither level holds a banned cell. The closure's flow
+already barred the same cells from every repair, and kept 20 ps of setup
+slack for this update. The top was timed on the frozen slice views, whose
+inner wires still carry the old capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned instances
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Slew, capacitance misses
+   * - slice, sign-off on the installed kit (slice-4)
+     - 0
+     - +38.1
+     - +10.9
+     - 0, 0
+   * - slice, flow on the updated kit
+     - 0
+     - +30.5
+     - +12.2
+     - 0, 0
+   * - slice, sign-off on the updated kit (slice-eco-1)
+     - 0
+     - +31.6
+     - +11.4
+     - 0, 0
+   * - top, sign-off on the installed kit (engine-7)
+     - 0
+     - +91.6
+     - +16.1
+     - 0, 0
+   * - top, flow on the updated kit
+     - 0
+     - +76.0
+     - +16.7
+     - 0, 0
+   * - top, sign-off on the updated kit (engine-eco-1)
+     - 0
+     - +86.4
+     - +16.3
+     - 0, 0
+
+On sign-off's own extraction, the raised capacitance costs the slice 6.5 ps
+of setup at SS and the top 5.2 ps, and moves hold at FF by +0.5 and +0.2 ps,
+since the launching paths slow down as well. The top's sign-off reads the
+slice views that the ECO wrote on the updated kit. The flow's figures are
+single-corner sessions on the router's extraction, and read the top's setup
+10 ps worse than sign-off does.
+
+ECO
+---
+
+The ECO (``make kit-eco LEVEL=...``) swaps each banned cell for its LVT twin,
+which has the same function, drive and footprint, repairs slew, capacitance
+and setup at SS where they miss (setup below 5 ps), then hold at FF below
+8 ps, with every unchanged cell locked. On both frozen layouts nothing misses,
+so the ECO changes no cell: the filled result is the same DEF, byte for byte,
+as the frozen final layout. ``make kit-eco-check`` passes at both levels (0
+banned instances, die, rows, pins, pin order, slice abstract and partitions
+unchanged, changed share 0.0000).
+
+Sign-off of the ECO, ``--only logic,timing`` on the updated kit, passed
+every check it ran at both levels (frozen, equiv, rtl, size, structure,
+crossings, slack, electrical, clocks, sdc, constrained, exceptions, corners,
+parasitics), with ``SIGNOFF PARTIAL`` for the groups left out. Frozen found 0
+changes in logic, pins, pin order and outline, and 0 cells added, resized or
+removed. The slice's first run named the frozen final layout as start, and
+frozen could not run::
+
+   ERROR frozen       0 of 1 items passed, 28 s
+           error run: frozen.start is the final layout itself
+
+The start is now the routed stage before fill, of which the frozen final
+layout is the filled copy. The kit update needs no RTL or bench change, so
+the ECO applies no patch.
+
+Trial with planted cells
+------------------------
+
+Because the frozen layouts need nothing, ``make kit-eco-trial`` plants 1,389
+banned cells (every 20th cell whose SLVT twin is banned, 238 of them
+SDFHx1) in a copy of the routed slice, and runs the ECO with margins of 40 ps
+for setup and 15 ps for hold, so that both repairs work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Added
+     - Resized or swapped
+     - Nets routed again
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+   * - planted copy
+     - \-
+     - \-
+     - \-
+     - +30.7
+     - +8.1
+   * - swaps and setup
+     - 51
+     - 1,389
+     - 97
+     - +30.5
+     - \-
+   * - hold
+     - 1,195
+     - 0
+     - 2,390
+     - \-
+     - +15.1
+   * - final
+     - 1,246
+     - 1,389
+     - \-
+     - +30.5
+     - +15.1
+
+Setup repair found 10 endpoints under 40 ps and could not raise them. Hold
+repair found 64 endpoints under 15 ps, and the router padded many more that
+met hold narrowly, hence 1,195 buffers. The changed share was 5.52% of 47,761
+cells. Routing left 0 markers and no unchanged cell moved.
+
+Not run
+-------
+
+The function, layout and decks groups of the ECO configurations were not
+run, nor was the changed-share goal, which needs the placement check's cell
+count. The top ECO's repair was tried only as a no-op, and the trial covers
+the slice alone.
