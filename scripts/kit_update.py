@@ -82,6 +82,39 @@ def banned_cells(cells):
     return banned, families
 
 
+def pruned_sources(lib_dir):
+    files = sorted(path for family in ("AO", "INVBUF", "OA", "SIMPLE")
+                   for path in lib_dir.glob(f"asap7sc7p5t_{family}_SLVT_[SFT][SFT]_nldm_*.lib*"))
+    if len(files) != 12:
+        raise FileNotFoundError(f"{len(files)} SLVT combinational Liberty files in {lib_dir}, not 12")
+    return files
+
+
+def liberty_name(path):
+    return path.name[:-3] if path.suffix == ".gz" else path.name
+
+
+def prune_liberty(text, banned):
+    """The Liberty text without the banned cells' groups, and their count."""
+    spans = []
+    for match in re.finditer(r'^[ \t]*cell\s*\(\s*"?([^\s")]+)"?\s*\)\s*\{', text, re.M):
+        if match[1] not in banned:
+            continue
+        depth = 1
+        index = match.end()
+        while depth:
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        spans.append((match.start(), index))
+    pieces = []
+    last = 0
+    for start, end in spans:
+        pieces.append(text[last:start])
+        last = end
+    pieces.append(text[last:])
+    return "".join(pieces), len(spans)
+
+
 # Layer RC lines of the flow: set_layer_rc -layer L ... -capacitance C
 LAYER_RC = re.compile(r"^(\s*set_layer_rc\s+-layer\s+(\S+)\s+.*-capacitance\s+)(\S+)(.*)$")
 WIRE_RC = re.compile(r"^(\s*set_wire_rc\s+.*-capacitance\s+)(\S+)(.*)$")
@@ -144,6 +177,16 @@ def derive(args):
             handle.write(f"{name} {banned[name]}\n")
     say(f"{len(banned)} banned cells in {out / 'banned_cells.txt'}")
 
+    # Write the SLVT combinational Liberty of each corner without the banned
+    # cells; the SLVT sequential files have no cell left and are not written
+    lib_out = out / "lib"
+    lib_out.mkdir(exist_ok=True)
+    for path in pruned_sources(platform / "lib" / "NLDM"):
+        text = read_text(path)
+        kept, dropped = prune_liberty(text, banned)
+        (lib_out / liberty_name(path)).write_text(kept)
+        say(f"{lib_out / liberty_name(path)}: {dropped} banned cells left out")
+
     # Scale the flow's layer RC and the extraction rules
     (out / "setRC.tcl").write_text(scale_layer_rc(read_text(platform / "setRC.tcl")))
     say(f"layer RC in {out / 'setRC.tcl'}")
@@ -185,6 +228,22 @@ def check(args):
         faults.append(f"banned cells not in the kit: {' '.join(sorted(unknown)[:5])}")
     say(f"banned cells: {len(listed)} listed, {len(expected)} expected, "
         f"{len(families)} families, {len(sequential)} sequential")
+
+    # Liberty: every allowed cell of the kit's file, and no banned one
+    for path in pruned_sources(platform / "lib" / "NLDM"):
+        pruned = kit / "lib" / liberty_name(path)
+        if not pruned.exists():
+            faults.append(f"missing {pruned}")
+            continue
+        kit_cells = set(liberty_cells(read_text(path)))
+        new_cells = set(liberty_cells(pruned.read_text()))
+        if left := sorted(new_cells & set(listed)):
+            faults.append(f"{pruned.name}: banned cells left in: {' '.join(left[:5])}")
+        if lost := sorted(kit_cells - set(expected) - new_cells):
+            faults.append(f"{pruned.name}: allowed cells missing: {' '.join(lost[:5])}")
+        if added := sorted(new_cells - kit_cells):
+            faults.append(f"{pruned.name}: cells not in the kit: {' '.join(added[:5])}")
+    say("Liberty: SLVT combinational files compared")
 
     # Layer RC: each capacitance at its factor, every other value unchanged
     kit_rc = read_text(platform / "setRC.tcl").splitlines()

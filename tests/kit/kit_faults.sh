@@ -83,5 +83,12 @@ cp -r "$work/clean" "$work/missing_sequential"
 grep -v '^ICG' "$work/clean/banned_cells.txt" > "$work/missing_sequential/banned_cells.txt"
 expect_caught missing_sequential "sequential cells not banned"
 
+# The kit's own SLVT buffer Liberty in place of the pruned one
+cp -r "$work/clean" "$work/unpruned_liberty"
+for kit_lib in "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_*.lib.gz; do
+  zcat "$kit_lib" > "$work/unpruned_liberty/lib/$(basename "$kit_lib" .gz)"
+done
+expect_caught unpruned_liberty "banned cells left in"
+
 echo "kit-test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
