@@ -10,10 +10,13 @@ flops, latches, clock gates) and the smallest drive of each of the 84
 combinational families. The ``f`` variants of the buffers are counted in the
 buffer family, so BUFx2 is its smallest drive. The layer RC of the flow and
 the extraction rules (coupling and fringe of every table on M1 to M7) are
-scaled, and resistance is left as it was. ``make kit-test`` plants four
-faults in copies of the derived kit (M2 at 1.08 in the layer RC, M5 at 1.12 in
-the extraction rules, the TIEHI family and the clock gates left off the
-banned list), and the check fails on each.
+scaled, and resistance is left as it was. The SLVT combinational Liberty of
+each corner is written without the banned cells, and the SLVT sequential
+Liberty is left out, so that a banned cell has no timing view at sign-off.
+``make kit-test`` plants five faults in copies of the derived kit (M2 at 1.08
+in the layer RC, M5 at 1.12 in the extraction rules, the TIEHI family and the
+clock gates left off the banned list, the kit's own SLVT buffer Liberty in
+place of the pruned one), and the check fails on each.
 
 Dry run
 -------
@@ -96,7 +99,12 @@ frozen could not run::
            error run: frozen.start is the final layout itself
 
 The start is now the routed stage before fill, of which the frozen final
-layout is the filled copy. The kit update needs no RTL or bench change, so
+layout is the filled copy.
+
+Those runs read the installed Liberty. The configurations now read the
+pruned SLVT Liberty of the updated kit in every corner. A slice run with
+``--only corners,parasitics,slack,electrical`` on them passed with the same
+slack (+31.6 ps at SS, +11.4 ps at FF). The top has not been timed on them. The kit update needs no RTL or bench change, so
 the ECO applies no patch.
 
 Trial with planted cells

@@ -13,19 +13,53 @@ start = "build/qhe_engine/6_eco.def"
 keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit update is taken by an ECO on the frozen top, whose floorplan and pins stay as they are; the start is the routed top before fill, of which the frozen final layout is the filled copy"
 
-# Updated kit: the installed Liberty, in which repair leaves out the banned
-# cells, and extraction rules with the raised wire capacitance
+# Updated kit: the installed LVT Liberty, the SLVT combinational Liberty
+# without the banned cells, and extraction rules with the raised wire
+# capacitance
 [[corner]]
 name = "SS"
 rcx = "build/kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+  "build/kit_update/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+  "build/kit_update/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+]
 
 [[corner]]
 name = "TT"
 rcx = "build/kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+  "build/kit_update/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+  "build/kit_update/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+]
 
 [[corner]]
 name = "FF"
 rcx = "build/kit_update/rcx_patterns.rules"
+lib = [
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+  "build/kit_update/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+  "build/kit_update/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+  "build/kit_update/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+]
 
 # Added and resized cells against the frozen cell count, removed cells
 # counted back in
