@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR ?= $(BUILD)/kit_update
 export KIT_UPDATE_DIR
 KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
-KIT_UPDATE_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(KIT_LIBS)/*_SLVT_TT_nldm_*)
+KIT_UPDATE_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(KIT_LIBS)/*_SLVT_[SFT][SFT]_nldm_*)
 
 .PHONY: kit-update kit-test kit-dry-run kit-eco kit-eco-check kit-eco-test
 
