@@ -116,6 +116,12 @@ module qhe_engine_tb;
   bit    fe_fast = 1'b0;
   real   watchdog_ns = 150000.0;
 
+  // Long frames: words a lane in the first frame, frames, and the growth of each frame over the last
+  int    long_words = 10000;
+  int    long_frames = 2;
+  int    long_growth = 1;
+  bit    measure_drops = 1'b0;
+
   // Bench state
   int       error_count = 0;
   bit       checks_on = 1'b0;
@@ -344,7 +350,7 @@ module qhe_engine_tb;
     if (collect_count[slice] == 16) begin
       collecting[slice] = 1'b0;
       completed_frames[slice].push_back(frame);
-      check_frame(slice, frame);
+      if (!measure_drops) check_frame(slice, frame);
     end
   endfunction
 
@@ -1462,6 +1468,48 @@ module qhe_engine_tb;
     end
   endtask
 
+  // Full-load frames on every lane at the exact ratio, each a number of words longer than the last. Every
+  // bank stall costs its lane half a word, which the slice does not make up before the gap, so a frame must
+  // stay within the FIFO's spare words. With +measure the drops of each lane are only reported.
+  task automatic test_long_frame();
+    summary_expect entry;
+    int            words;
+    int            frame_words[int];
+    words = long_words;
+    for (int frame = 0; frame < long_frames; frame++) begin
+      frame_words[frame] = words;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (measure_drops) begin
+          for (int i = 0; i < words; i++) push_raw(lane, random_event_word(lane, 1'b1));
+          push_raw(lane, marker_word(frame));
+        end else begin
+          push_events(lane, words, 100, 1'b1);
+          push_marker(lane, frame, 1'b0);
+        end
+      end
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, !measure_drops);
+      push_idle_all(GAP_CYCLES);
+      words = words * long_growth;
+    end
+    $display("%0t long_frame: %0d frames from %0d words a lane, growing %0dx", $time, long_frames, long_words,
+             long_growth);
+    wait_quiet(8000, "long_frame");
+    foreach (summary_log[i]) begin
+      string text;
+      int    dropped;
+      text = "";
+      dropped = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        text = {text, $sformatf(" %0d", summary_log[i].received[8*lane +: 8])};
+        dropped += int'(summary_log[i].received[8*lane +: 8]);
+      end
+      $display("long_frame: frame %0d of %0d words a lane, pairs dropped per lane:%s", summary_log[i].frame,
+               frame_words[summary_log[i].frame], text);
+      if (dropped == 0) $display("FIGURE long_frame_words_clean %0d", frame_words[summary_log[i].frame]);
+      else $display("FIGURE long_frame_words_dropped %0d", frame_words[summary_log[i].frame]);
+    end
+  endtask
+
   // Start from a random state and run two frames at full load
   task automatic test_random_start();
     summary_expect entry;
@@ -1528,6 +1576,16 @@ module qhe_engine_tb;
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
     fe_period_ns = 2.0 * core_period_ns;
     fe_fast = (test_name == "fe_fast");
+    if ($value$plusargs("frame_words=%d", long_words)) ;
+    if ($value$plusargs("frames=%d", long_frames)) ;
+    if ($value$plusargs("growth=%d", long_growth)) ;
+    measure_drops = $test$plusargs("measure");
+    if (test_name == "long_frame") begin
+      real words;
+      words = 0.0;
+      for (int frame = 0; frame < long_frames; frame++) words += real'(long_words) * (real'(long_growth) ** frame);
+      watchdog_ns = 4.0 * fe_period_ns * (words + real'(long_frames * GAP_CYCLES)) + 100000.0;
+    end
     void'($urandom(seed));
     fe_phase_ps = $urandom_range(int'(fe_period_ns * 1000.0) - 1);
 
@@ -1567,9 +1625,10 @@ module qhe_engine_tb;
       "random_start": test_random_start();
       "pressure": test_pressure();
       "frozen": test_frozen();
+      "long_frame": test_long_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    check_drops();
+    if (!measure_drops) check_drops();
     $display("%0t test %s: %0d records, %0d summaries, %0d errors", $time, test_name, records_seen, summaries_seen,
              error_count);
     if (error_count == 0) $display("BENCH PASS");
