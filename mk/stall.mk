@@ -5,6 +5,7 @@ STALL_MK := $(lastword $(MAKEFILE_LIST))
 
 # Slice run: uniform events offered at every slot, in frames closed by markers
 STALL_OUT ?= $(BUILD)/stall
+STALL_BENCH_DIR ?= $(BUILD)/stall_bench
 STALL_EVENTS ?= 10000000
 STALL_FRAME_EVENTS ?= 1000000
 STALL_SEEDS ?= 1 2
@@ -14,6 +15,7 @@ STALL_JOBS ?= 2
 # times the last. LONG_MODE=measure reports the drops of each lane and frame,
 # LONG_MODE=check requires none and checks every record against the model.
 LONG_OUT ?= $(BUILD)/long_frame
+LONG_BENCH_DIR ?= $(BUILD)/long_frame_bench
 LONG_WORDS ?= 5000
 LONG_FRAMES ?= 6
 LONG_GROWTH ?= 2
@@ -21,7 +23,7 @@ LONG_SEEDS ?= 1
 LONG_MODE ?= measure
 
 # The benches build as sign-off builds them, with the compiler's light optimization, which builds in a
-# fraction of the time and runs about as fast
+# fraction of the time and runs about as fast. The simulator rebuilds only what changed in its own folder.
 BENCH_BUILD_CMD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(STALL_JOBS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
@@ -31,10 +33,10 @@ BENCH_BUILD_CMD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --
 stall-rate:
 	@mkdir -p $(STALL_OUT)
 	@echo "make: slice stall run, $(STALL_EVENTS) events a seed, seeds $(STALL_SEEDS), into $(STALL_OUT)"
-	$(BENCH_BUILD_CMD) --top-module qhe_slice_stall_tb -Mdir $(STALL_OUT)/obj -o stall_bench \
+	$(BENCH_BUILD_CMD) --top-module qhe_slice_stall_tb -Mdir $(STALL_BENCH_DIR) -o stall_bench \
 	  -f tb/slice/qhe_slice_stall_tb.f > $(STALL_OUT)/build.log 2>&1 || { tail -20 $(STALL_OUT)/build.log; exit 1; }
 	@printf '%s\n' $(STALL_SEEDS) | xargs -P $(STALL_JOBS) -I{} sh -c \
-	  '$(STALL_OUT)/obj/stall_bench +events=$(STALL_EVENTS) +frame_events=$(STALL_FRAME_EVENTS) +seed={} \
+	  '$(STALL_BENCH_DIR)/stall_bench +events=$(STALL_EVENTS) +frame_events=$(STALL_FRAME_EVENTS) +seed={} \
 	   > $(STALL_OUT)/seed{}.log 2>&1; echo "stall: seed {} ended with status $$?"'
 	@status=0; \
 	for seed in $(STALL_SEEDS); do \
@@ -51,10 +53,10 @@ stall-rate:
 long-frame:
 	@mkdir -p $(LONG_OUT)
 	@echo "make: engine long frames, $(LONG_FRAMES) from $(LONG_WORDS) words a lane, $(LONG_MODE), into $(LONG_OUT)"
-	$(BENCH_BUILD_CMD) --top-module qhe_engine_tb -Mdir $(LONG_OUT)/obj -o engine_bench \
+	$(BENCH_BUILD_CMD) --top-module qhe_engine_tb -Mdir $(LONG_BENCH_DIR) -o engine_bench \
 	  -f tb/engine/qhe_engine_tb.f > $(LONG_OUT)/build.log 2>&1 || { tail -20 $(LONG_OUT)/build.log; exit 1; }
 	@printf '%s\n' $(LONG_SEEDS) | xargs -P $(STALL_JOBS) -I{} sh -c \
-	  '$(LONG_OUT)/obj/engine_bench +test=long_frame +frame_words=$(LONG_WORDS) +frames=$(LONG_FRAMES) \
+	  '$(LONG_BENCH_DIR)/engine_bench +test=long_frame +frame_words=$(LONG_WORDS) +frames=$(LONG_FRAMES) \
 	   +growth=$(LONG_GROWTH) $(if $(filter measure,$(LONG_MODE)),+measure) +seed={} +period_ns=1 \
 	   > $(LONG_OUT)/seed{}.log 2>&1; echo "long_frame: seed {} ended with status $$?"'
 	@status=0; \

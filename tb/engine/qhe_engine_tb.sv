@@ -120,6 +120,8 @@ module qhe_engine_tb;
   int    long_words = 10000;
   int    long_frames = 2;
   int    long_growth = 1;
+  localparam int LONG_FIRST = 4095;
+  localparam int LONG_FIRST_WORDS = 2000;
   bit    measure_drops = 1'b0;
 
   // Bench state
@@ -1471,25 +1473,31 @@ module qhe_engine_tb;
   // Full-load frames on every lane at the exact ratio, each a number of words longer than the last. Every
   // bank stall costs its lane half a word, which the slice does not make up before the gap, so a frame must
   // stay within the FIFO's spare words. With +measure the drops of each lane are only reported.
+  // A short first frame moves the edges onto the returns, because the reset set puts most events of a peak
+  // into a few count words, where they merge and stall far less often than in equal-count bins.
   task automatic test_long_frame();
     summary_expect entry;
     int            words;
     int            frame_words[int];
     words = long_words;
-    for (int frame = 0; frame < long_frames; frame++) begin
-      frame_words[frame] = words;
+    for (int frame = -1; frame < long_frames; frame++) begin
+      int number;
+      int length;
+      number = (frame < 0) ? LONG_FIRST : frame;
+      length = (frame < 0) ? LONG_FIRST_WORDS : words;
+      frame_words[number] = length;
       for (int lane = 0; lane < LANES; lane++) begin
         if (measure_drops) begin
-          for (int i = 0; i < words; i++) push_raw(lane, random_event_word(lane, 1'b1));
-          push_raw(lane, marker_word(frame));
+          for (int i = 0; i < length; i++) push_raw(lane, random_event_word(lane, 1'b1));
+          push_raw(lane, marker_word(number));
         end else begin
-          push_events(lane, words, 100, 1'b1);
-          push_marker(lane, frame, 1'b0);
+          push_events(lane, length, 100, 1'b1);
+          push_marker(lane, number, 1'b0);
         end
       end
-      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, !measure_drops);
+      entry = expect_summary(number, 8'hFF, 8'h00, 8'h00, 8'h00, !measure_drops);
       push_idle_all(GAP_CYCLES);
-      words = words * long_growth;
+      if (frame >= 0) words = words * long_growth;
     end
     $display("%0t long_frame: %0d frames from %0d words a lane, growing %0dx", $time, long_frames, long_words,
              long_growth);
@@ -1582,7 +1590,7 @@ module qhe_engine_tb;
     measure_drops = $test$plusargs("measure");
     if (test_name == "long_frame") begin
       real words;
-      words = 0.0;
+      words = real'(LONG_FIRST_WORDS);
       for (int frame = 0; frame < long_frames; frame++) words += real'(long_words) * (real'(long_growth) ** frame);
       watchdog_ns = 4.0 * fe_period_ns * (words + real'(long_frames * GAP_CYCLES)) + 100000.0;
     end
