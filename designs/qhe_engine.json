@@ -53,7 +53,8 @@
       "+test=resets",
       "+test=random_start +seed=5 +verilator+rand+reset+2",
       "+test=pressure",
-      "+test=frozen"
+      "+test=frozen",
+      "+test=long_frame +frame_words=10000 +frames=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,7 +40,8 @@
       "+test=res_stall +seed=6",
       "+test=resets +seed=7",
       "+test=random +seed=8",
-      "+test=corners +seed=9"
+      "+test=corners +seed=9",
+      "+test=full_queue +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1281,6 +1281,47 @@ module qhe_slice_bench #(
     push_marker();
   endtask
 
+  // Bursts of fresh words to one bank at full rate right before the marker, so that the queue is full when
+  // it freezes, over stored totals small enough that every increment moves an edge
+  localparam int BURST_EVENTS = 32;
+
+  // Fresh words that put a saturated word of pixel 0 into entry 6 of bank 0 (seen in a probe of the queue)
+  localparam int ENTRY6_LEAD = 11;
+
+  task automatic test_full_queue();
+    logic [179:0] edges;
+    bit           used[int];
+    push_config('h01, 32'd1);
+    wait_config_taken();
+
+    $display("full_queue: bursts of %0d fresh words to each bank", BURST_EVENTS);
+    for (int f = 0; f < 8; f++) begin
+      used.delete();
+      wait_events_taken();
+      wait_cycles(24);
+      while (cycle < last_update_end + CLEAR_ALLOWANCE) @(negedge core_clk);
+      for (int i = 0; i < BURST_EVENTS; i++) list_fresh_word(f % 4, -1, used);
+      send_list(0, 0);
+      push_marker();
+      wait_update_done();
+    end
+
+    // The probe of the frozen entry must read pixel 0's saturated word, not pixel 4's beside it. The reset set
+    // goes back first, because the small frames above leave bins that no timestamp reaches.
+    $display("full_queue: saturated word frozen in entry 6 of bank 0");
+    push_set(default_set(), 0, 0);
+    wait_config_taken();
+    for (int k = 1; k <= 15; k++) edges[12*(k-1) +: 12] = 12'(k);
+    explicit_edges[frame_number * 16] = edges;
+    for (int n = 0; n < 65560; n++) begin
+      list_saturated_pixel(0, n);
+      if (n % 8 == 0) list_event(5 + 4 * random_below(3), random_below(4096));
+    end
+    send_list(0);
+    frozen_tail(0, 0, ENTRY6_LEAD);
+    wait_update_done();
+  endtask
+
   // Saturate bin 0 of a pixel and size the rest of its stored total so that threshold 15 meets 16 R = 15 S
   // exactly in bin 0 (S = 16 * 65535 / 15 = 69,904). Every threshold then crosses in bin 0, which gives
   // edges 1 to 15, and one increment wrongly stored for the frozen saturated word moves edge 15.
@@ -1454,7 +1495,7 @@ module qhe_slice_bench #(
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     repeat (4) void'(random_word());
     frame_number = random_below(4096);
-    cycle_limit = (test_name == "totals") ? 1500000 : (test_name == "saturate" || test_name == "corners") ? 400000 : 150000;
+    cycle_limit = (test_name == "totals") ? 1500000 : (test_name == "saturate" || test_name == "corners" || test_name == "full_queue") ? 400000 : 150000;
     $display("slice bench: test %s seed %0d, SCAN_LANES %0d, update limit %0d cycles", test_name, seed, SCAN_LANES,
              UPDATE_LIMIT);
     reset_count = 1;
@@ -1472,6 +1513,7 @@ module qhe_slice_bench #(
       "resets": test_resets();
       "random": test_random();
       "corners": test_corners();
+      "full_queue": test_full_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
