@@ -22,8 +22,7 @@ LONG_GROWTH ?= 2
 LONG_SEEDS ?= 1
 LONG_MODE ?= measure
 
-# The benches build as sign-off builds them, with the compiler's light optimization, which builds in a
-# fraction of the time and runs about as fast. The simulator rebuilds only what changed in its own folder.
+# The benches build with the compiler's light optimization, as sign-off builds them
 BENCH_BUILD_CMD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(STALL_JOBS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 

@@ -70,7 +70,6 @@ module qhe_slice_stall_tb;
   longint frame_sent = 0;
   int     frame_number = 0;
   int     frames_sent = 0;
-  bit     offering_marker = 1'b0;
   bit     all_sent = 1'b0;
   longint last_transfer = 0;
   int     failures = 0;
@@ -109,7 +108,6 @@ module qhe_slice_stall_tb;
       ev_frame_end <= 1'b1;
       ev_mask <= 2'b00;
       ev_data <= {20'h0, 12'(frame_number)};
-      offering_marker = 1'b1;
       return;
     end
     if (events_sent >= run_events) begin
@@ -125,7 +123,6 @@ module qhe_slice_stall_tb;
     ev_frame_end <= 1'b0;
     ev_mask <= 2'b11;
     ev_data <= {4'(pixel1), 12'(time1), 4'(pixel0), 12'(time0)};
-    offering_marker = 1'b0;
   endfunction
 
   // Count the events of a transferred pair and close a frame at its marker
