@@ -1291,6 +1291,9 @@ module qhe_slice_bench #(
   task automatic test_full_queue();
     logic [179:0] edges;
     bit           used[int];
+    int           pixel;
+    int           bin;
+    int           t;
     push_config('h01, 32'd1);
     wait_config_taken();
 
@@ -1301,6 +1304,31 @@ module qhe_slice_bench #(
       wait_cycles(24);
       while (cycle < last_update_end + CLEAR_ALLOWANCE) @(negedge core_clk);
       for (int i = 0; i < BURST_EVENTS; i++) list_fresh_word(f % 4, -1, used);
+      send_list(0, 0);
+      push_marker();
+      wait_update_done();
+    end
+
+    // Each cold word takes the lowest free entry just before the bank's port frees, so the hot word is never
+    // read and freezes with all 8 of its count's increments. Leads of 0 to 6 pairs put it in entries 1 to 7.
+    $display("full_queue: a count of bank 0 frozen with 8 increments in entries 1 to 7");
+    for (int lead = 0; lead < 7; lead++) begin
+      do begin
+        pixel = 4 * random_below(4);
+        bin = random_bin(pixel, 3);
+      end while (bin < 0);
+      t = time_of_bin(pixel, bin);
+      used.delete();
+      used[pixel * 64 + bin / 4] = 1;
+      wait_events_taken();
+      wait_cycles(24);
+      while (cycle < last_update_end + CLEAR_ALLOWANCE) @(negedge core_clk);
+      for (int i = 0; i < 2 * lead; i++) list_fresh_word(0, pixel, used);
+      for (int i = 0; i < 4; i++) begin
+        list_fresh_word(0, pixel, used);
+        list_event(pixel, t);
+      end
+      for (int i = 0; i < 4; i++) list_event(pixel, t);
       send_list(0, 0);
       push_marker();
       wait_update_done();
