@@ -577,11 +577,19 @@ its banks counted at most 8 events with it.
      - At most 8 with the pair (``6b47c57``)
      - At most 9 before the pair
    * - Stall cycles per event
-     - not yet measured
-     - not yet measured
+     - 6.9e-5 (2 x 10^7 events)
+     - 5.2e-7 (1.2 x 10^8 events)
    * - Longest frame without a lane drop
-     - not yet measured
-     - not yet measured
+     - 15,000 words a lane (30 us); 20,000 words dropped in 4 of 96
+       lane-frames
+     - no drop up to 500,000 words a lane (1 ms), the longest run; about
+       9 x 10^6 words on average from the stall rate (estimate)
+
+The figures come from ``make stall-rate`` and ``make long-frame`` and are
+derived in the run record Bank stalls and lane margin at full load. The
+engine runs show that a lane holds about 4 to 5 spare words, 8 to 10 stall
+cycles, at the exact ratio, more than the 2 to 3 that section Lane FIFO depth
+at matched rates estimates.
 
 Edge-update cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
