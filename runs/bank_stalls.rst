@@ -202,3 +202,13 @@ and 93 remain, as before the change. The worst edge update grew by 4
 cycles. The figure counts from the marker's transfer, so it takes in the
 marker's wait for bank credits as well as the probes of up to 8 frozen
 entries.
+
+The engine's checks of the function, ``signoff run signoff/qhe_engine.toml
+--only lock,design,bench,coverage,mutants`` at commit ``619cdfc``, pass with
+lines at 99.4%, branches at 96.8%, and 93.3% (28 of 30) and 95% (19 of 20)
+of the mutants caught, against 96.7% and 95% in run engine-7. Engine mutant
+28, bit 2 of a bank's release count stuck at 0 in slice 2, was caught by
+``pressure`` at the freeze and survives the bound of 9. Its lost releases
+close the bank only after several entries of 4 or more events have been
+read in one frame, which the pressure runs of the freeze forced and no run
+forces now. It is open.
