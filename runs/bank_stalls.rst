@@ -209,6 +209,7 @@ lines at 99.4%, branches at 96.8%, and 93.3% (28 of 30) and 95% (19 of 20)
 of the mutants caught, against 96.7% and 95% in run engine-7. Engine mutant
 28, bit 2 of a bank's release count stuck at 0 in slice 2, was caught by
 ``pressure`` at the freeze and survives the bound of 9. Its lost releases
-close the bank only after several entries of 4 or more events have been
-read in one frame, which the pressure runs of the freeze forced and no run
-forces now. It is open.
+can close the bank only after entries of 4 or more events have been read
+several times in one frame, which the pressure runs probably no longer
+cause now that the bound leaves more room. This was not probed, and the
+survivor is open.
