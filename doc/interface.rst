@@ -389,8 +389,10 @@ both ports, which at one pair per word is one event per cycle. When words wait
 at both ports, the configuration port gets the slot, except that the first slot
 after an edge update goes to the event port. No slot is offered while a word
 that has transferred is still waiting to be admitted. A pair is admitted only
-when each bank that its valid events target holds at most 9 events that it has
-not yet released (see the Design plan, section Bank units). The slots therefore
+when each bank that its valid events target counts at most 9 events, where a
+bank's count holds the events admitted to it less those whose release it
+signalled at least two cycles earlier (see the Design plan, section Bank
+units). The slots therefore
 slow down under a load that is skewed towards one bank, and stall rarely when
 pixels are drawn uniformly. No word transfers in the cycle after a marker.
 
@@ -565,7 +567,7 @@ Frame end at the slice
 ----------------------
 
 The slice accepts a marker once every earlier event of its port has been
-admitted, every bank holds at most 9 events that it has not yet released, and
+admitted, every bank counts at most 9 events in that sense, and
 the previous frame's clear and export have finished. A marker
 that transfers earlier is held until then, and the words behind it wait. The
 update starts in the cycle of acceptance. From then on ``ev_ready`` and

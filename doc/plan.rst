@@ -202,7 +202,9 @@ registered in the bank unit and again in the input stage. The input stage
 admits a pair only when every bank that its valid events target counts at most
 9 events, and accepts a marker only when every bank counts at most 9. Every
 admitted event then finds a free entry when it reaches its queue, so the binner
-never stalls, and all 8 entries can be taken.
+never stalls. Outside an update a queue holds at most 7 entries at a clock
+edge, since an entry whose read starts in a cycle is taken again only in the
+next; the frozen queue at a marker can hold all 8.
 
 A pair that finds a bank above the bound waits in the input stage's hold
 register, and no port slot is offered until it is admitted, so each cycle it
@@ -563,7 +565,7 @@ about 4.5e-8 stalls per event for a uniformly random pixel stream, against
 4e-7 at 7 entries. The credits cover the events in the binner's pipeline as
 well as the queue, about five at a time, and the bound of 9 credits (section
 Bank units) lets the reads that a busy bank starts meanwhile make room for
-them, so all 8 entries are used. A frame whose events go mostly to one bank is
+them, so a busy queue runs with up to 7 entries and freezes with up to 8. A frame whose events go mostly to one bank is
 limited to half the lane rate and overflows the lane FIFO by design.
 
 The stall rate of the built slice and the longest frame that a lane sends at
