@@ -315,80 +315,88 @@ These are open and not yet answered by a change.
    * - Case
      - Severity
      - Figure and state
-   * - Credits count the events in the binner pipeline as well as the queue,
-       so a queue of 8 holds fewer queued events than the plan's stall model
-       assumed.
-     - medium
-     - A cycle model of one bank gives about 6.5e-6 stalls per event with
-       five events in flight, against about 7e-8 with one. A frame of about
-       10^6 events per slice at full load could then drop lane words. Adding
-       queue entries for the events in flight would restore the plan's rate
-       but lengthens the probe of frozen entries in the update budget. Not
-       measured on the RTL.
+   * - The bank queues still stall more often than the plan's cycle model
+       of an 8-entry queue gave, because a busy queue runs with at most 7
+       entries (finding K1).
+     - low
+     - Measured on the slice RTL: 5.2e-7 stall cycles per event with the
+       bound of 9, against 6.9e-5 before it and the plan's 4.5e-8. A lane
+       ran 500,000 full-load words in one frame with no drop; the mean frame
+       to a first drop is about 9e6 words, an estimate from the stall rate
+       and the lane FIFO's 4 to 5 spare words (Bank stalls run record).
+   * - The credit bound rests on the exact pipeline timing: 5 and 6 cycles
+       from admission to the queue, 2 cycles of release lag, and no bank
+       read after a marker's acceptance.
+     - low
+     - Argued by hand and by an exhaustive search of a one-bank model; an
+       unbounded proof on the RTL did not finish, and the bank unit's
+       overflow assertion catches a miss only in simulation.
+   * - The edge update leaves little slack: 530 of 540 cycles at two scan
+       lanes and 277 of 280 at four, counting the marker's wait for credits
+       (finding K3).
+     - low
+     - Slice ``+test=one_bank_tail``; the locked goal on the edge-update
+       slack passes.
    * - A slice two or more frames ahead of the pending frame is flagged
        missing for the frame between.
      - low
      - Needs a lane at least a whole frame ahead of another; stated in the
        Interface specification, not tested.
-   * - The slice is 42,350 cells against the 27,000 estimate, the top 19,211
-       against 13,000.
+   * - The slice is about 42,300 cells against the 27,000 estimate, the top
+       about 19,200 against 13,000.
      - low
      - Recorded in the run records; sharing the edge clamp between the scan
        lanes would save about 2,900 cells a lane and is not built.
-   * - The clock rule of double width is not drawn. The kit offers no
-       width of twice the minimum on M4 to M7, so the router keeps clock
-       wires at minimum width with double spacing.
+   * - Clock wires keep the rule of double spacing at minimum width except
+       where the router tapers them at pins.
      - low
-     - 16,303 um of clock wire at the top and 5,873 um in the slice at
-       minimum width (run engine-5). Slew and skew meet their limits.
-   * - Hold buffers are a large share of the top's cells.
+     - In a slice layout, 65 of 1,822 clock segments on M4, 68 of 580 on M5
+       and 13 of 187 on M6 run beside another net at minimum spacing for
+       more than 200 nm. Slew and skew meet their limits.
+   * - Hold buffers remain at the top's lane inputs and between gated
+       clock branches.
      - low
-     - About 17,000 of the routed top's cells are hold buffers, most in
-       front of the lane input registers (minimum input delay 0 against the
-       mean arrival) and on scan hops between gated branches; the ECO adds
-       771 more (run engine-7).
-   * - After the ECO split the south strip's fe_clk branch, three lane
-       input registers of lane 6 arrive 31.9 ps before the mean of the
-       fe_clk port registers at the slow corner, against the plan's 30 ps.
+     - 2,338 hold buffers at the top after the margin of 10 ps, the second
+       stitching of the top's chains by clock branch and repair of missed
+       ends only (run engine-hold; 15,209 before). Hold at the fast corner
+       is thinner than before: +4.9 ps at sign-off (engine-hold), against
+       +16.1 ps in run engine-7.
+   * - The top's clock-pin slew at the typical corner lies close to the own
+       rule.
      - low
-     - Measured by the clock check of the final layout (run engine-7);
-       sign-off's own skew check, which counts from the mean over all
-       registers of the clock, passes. Typical and fast are within 22 ps.
-   * - The flow's multi-corner reports (``flow_report_corners``) give the
-       first path group's slack rather than the worst.
+     - 53.5 ps against 54 ps at ``u_output.u_out_gate.u_icg/CLK``; it moves
+       by about 2 ps between layouts as the routing changes.
+   * - The top's grid is sized to the way the drop analysis loads a slice,
+       all at the centre lines of its M6 pin straps, and M8 and M9 are drawn
+       at the kit's largest width of 2.0 um.
      - low
-     - The final stage's corner figures are therefore not used in the
-       records; sign-off, the ECO stage and the flat-timing check time one
-       corner a session and report the worst path.
-   * - The flow's search for port registers (``flow_port_registers``)
-       follows buffers and inverters only and misses registers behind an
-       enable mux.
+     - M8 is about two thirds metal. The VDD and VSS bumps number 188 and
+       160, since each 40 um column lands on its rail's nearest M9 strap.
+   * - Spare flops are off the scan chains.
      - low
-     - The slice's floorplan region for its lane input registers may
-       therefore hold fewer of them than intended. The clock check of the
-       final layout finds port registers from the timed paths instead (228
-       in the slice).
-   * - A GDS carries the time it was streamed, so streaming the same layout
-       again changes its bytes. Sign-off's level check pairs a block's run
-       with its GDS by content.
-     - low
-     - A rebuilt slice GDS needs the slice's sign-off run again before the
-       top's level check passes, even when the layout is unchanged.
+     - 36 spare flops in each slice and 19 at the top, each clocked by the
+       nearest register's leaf; they cannot be tested by scan until an ECO
+       uses them.
    * - Some mutant-catching tests observe the design through its record
        timing rather than a specified output alone.
      - low
      - Found when the tests for the first draw's survivors were written; a
        later change of internal latency may need those tests adjusted.
-   * - Eight mutants of the sign-off draws survive and are taken as
-       equivalent by argument from the RTL, not by a formal proof: at most
-       six events of a bank are ever held in its queue, so entries 6 and 7
-       are never allocated and no entry count reaches 8 (slice 26, 32, 92);
-       a lane's read request never meets an issue, the table's init or a
-       lane write (slice 0); a total's extra load writes back its value
-       (slice 20); reads on an idle port and a read request left by a reset
-       change no output (slice 93, engine 18 and 94).
+   * - Five mutants of the sign-off draws survive and are taken as
+       equivalent by argument from the RTL, not by a formal proof: a lane's
+       read request never meets an issue, the table's init or a lane write
+       (slice 0); a total's extra load writes back its value (slice 20);
+       reads on an idle port and a read request left by a reset change no
+       output (slice 93, engine 18 and 94).
      - low
      - Each mutant was applied to a copy of the RTL and passed every run of
-       its level's bench; the arguments rest on the credit timing of the
-       bank queue, checked by probes and 12,000 random frames. Queue entries
-       6 and 7 are therefore redundant logic.
+       its level's bench. The earlier argument for slice 26, 32 and 92,
+       that entries 6 and 7 of a queue were never allocated, no longer
+       holds: those three are now caught (slice ``+test=full_queue`` and
+       ``+test=one_bank_tail``).
+   * - The kit update counts the ``f`` buffers in the buffer family, so
+       BUFx2 is its smallest drive and is banned while BUFx4f is not.
+     - low
+     - If the foundry takes BUFx*f as a family of its own, BUFx4f in SLVT
+       would be banned too; the frozen layouts hold at most one such
+       instance.
