@@ -757,9 +757,13 @@ module qhe_engine_tb;
   endfunction
 
   // Reset both domains at power-up and wait for the slices to initialize
+  // The design's own assertions are held off until the resets have reached
+  // every register, since from a random start state a bank queue can look
+  // full before its reset arrives
   task automatic power_up(bit random_start);
     checks_on = 1'b0;
     monitor_on = 1'b0;
+    $assertoff(0, dut);
     if (random_start) begin
       core_rst_n = 1'b1;
       fe_rst_n = 1'b1;
@@ -772,6 +776,7 @@ module qhe_engine_tb;
     core_rst_n = 1'b1;
     fe_rst_n = 1'b1;
     wait_core(8);
+    $asserton(0, dut);
     checks_on = 1'b1;
     monitor_on = 1'b1;
     wait_core(400);
