@@ -54,6 +54,7 @@
       "+test=random_start +seed=5 +verilator+rand+reset+2",
       "+test=pressure",
       "+test=frozen",
+      "+test=merge_release",
       "+test=long_frame +frame_words=10000 +frames=2"
     ]
   },

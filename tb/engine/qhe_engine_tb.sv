@@ -1393,6 +1393,54 @@ module qhe_engine_tb;
     end
   endtask
 
+  // Runs of five words at full rate on one bank of every lane (bank 2 on lanes 2 and 6). The first four words
+  // of a run pair a fresh cold word with the run's hot word, both of one pixel. The cold entry takes the
+  // lowest queue slot again before every issue, so the hot entry gathers 4 events, and the fifth word, with
+  // no event for the bank, lets it issue and release 4 credits at once. The bank counts at most 8 events
+  // when a pair is admitted, so the lane never stalls. A bank that loses part of such a release stalls in
+  // every later run, and its lane drops pairs within a few runs.
+  localparam int RELEASE_RUNS = 100;
+  localparam int RELEASE_HOT  = 4;
+
+  task automatic test_merge_release();
+    summary_expect entry;
+    for (int frame = 0; frame < 2; frame++) begin
+      $display("%0t merge_release: frame %0d, %0d runs of %0d merged events a lane", $time, frame, RELEASE_RUNS,
+               RELEASE_HOT);
+      push_idle_all(150);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int bank;
+        bank = lane % 4;
+        for (int run = 0; run < RELEASE_RUNS; run++) begin
+          edge_word_t set;
+          int         pixel;
+          int         hot_time;
+          int         cold;
+          int         last_word;
+          pixel = bank + 4 * (run % 4);
+          set = slice_model[lane].pixels[pixel].current;
+          hot_time = $urandom_range(4095);
+          last_word = -1;
+
+          // Keep each cold word apart from the one before, which would merge into its write
+          for (int i = 0; i < RELEASE_HOT; i++) begin
+            do cold = cold_time(lane, pixel, hot_time); while ((fine_bin(set, cold) >> 2) == last_word);
+            last_word = fine_bin(set, cold) >> 2;
+            push_event(lane, pixel_pair(pixel, cold, hot_time));
+          end
+
+          // Release the hot entry with a word for two other banks
+          push_event(lane, event_word(2'b11, (pixel + 1) % 16, $urandom_range(4095), (pixel + 3) % 16,
+                                      $urandom_range(4095)));
+        end
+        push_marker(lane, frame, 1'b0);
+      end
+      entry = expect_summary(frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+      wait_quiet(6000, "merge_release");
+    end
+  endtask
+
   // Words that leave a target count word frozen in queue entry i (0 to 4) of an idle bank with four increments
   // of one count, one word per slot (F a fresh word of the bank, T the target). The bank serves its lowest
   // entry first and a new word takes the lowest free entry, so the fresh words keep the entries below the
@@ -1633,6 +1681,7 @@ module qhe_engine_tb;
       "random_start": test_random_start();
       "pressure": test_pressure();
       "frozen": test_frozen();
+      "merge_release": test_merge_release();
       "long_frame": test_long_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
