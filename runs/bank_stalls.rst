@@ -149,7 +149,7 @@ runs of that length.
 Bench runs
 ----------
 
-Two runs of the sign-off benches follow from this.
+Three runs of the sign-off benches follow from this.
 
 * Engine ``+test=long_frame +frame_words=10000 +frames=2`` runs two frames
   of 10,000 words a lane after the adapting frame and requires no drop,
@@ -164,6 +164,15 @@ Two runs of the sign-off benches follow from this.
   an edge. It then freezes one count of bank 0 with 8 increments in each of
   entries 1 to 7 in turn, and pixel 0's saturated word in entry 6 of bank 0,
   next to pixel 4's word in the address bit 6 that the probe must keep.
+* Engine ``+test=merge_release`` sends two frames of 100 runs of five words
+  on every lane, at full rate, each lane to one bank (bank 2 on lanes 2 and
+  6). The first four words of a run pair a fresh count word of one pixel
+  with that pixel's hot word. The fresh word takes the lowest queue entry
+  again before every read, so the hot entry collects 4 events, and the
+  fifth word, for two other banks, lets it issue and release 4 credits in
+  one cycle. The bank counts at most 8 events when a pair is admitted, so
+  the slice never holds a word. The run requires no drop and checks every
+  record against the model.
 
 Applied by hand to copies of the RTL with the bound of 9, with the change
 in bank 0 alone, ``full_queue`` fails with entry 6's load inverted, with bit
@@ -204,12 +213,32 @@ marker's wait for bank credits as well as the probes of up to 8 frozen
 entries.
 
 The engine's checks of the function, ``signoff run signoff/qhe_engine.toml
---only lock,design,bench,coverage,mutants`` at commit ``619cdfc``, pass with
-lines at 99.4%, branches at 96.8%, and 93.3% (28 of 30) and 95% (19 of 20)
-of the mutants caught, against 96.7% and 95% in run engine-7. Engine mutant
-28, bit 2 of a bank's release count stuck at 0 in slice 2, was caught by
-``pressure`` at the freeze and survives the bound of 9. Its lost releases
-can close the bank only after entries of 4 or more events have been read
-several times in one frame, which the pressure runs probably no longer
-cause now that the bound leaves more room. This was not probed, and the
-survivor is open.
+--only lock,design,bench,coverage,mutants`` at commit ``619cdfc``, passed
+with lines at 99.4%, branches at 96.8%, and 93.3% (28 of 30) and 95% (19 of
+20) of the mutants caught, against 96.7% and 95% in run engine-7. Engine
+mutant 28, bit 2 of bank 2's release count stuck at 0 in slice 2, was caught
+by ``pressure`` at the freeze and survived the bound of 9. A probe of bank 2
+in slice 2 counted 8 issues of 6 or 7 events in ``pressure`` (seed 1), 4 in
+each of the two frames that load that bank, and none of 4, 5 or 8. With the
+mutant it counted 2, one a frame, after which no hot entry issued with more
+than 3 events. The leaked credits lengthened the slice's holds from 174 to
+210 cycles, and the lane dropped nothing, so ``pressure`` still passed.
+
+``merge_release`` catches the mutant. It was applied by hand to a copy of
+the RTL, in bank 2 of slice 2 alone, and both were run in the simulator with
+seeds 1 to 16. On the RTL, bank 2 of slice 2 issued 198 entries of 4
+events and the slice held no word in any seed. With the mutant, the first
+entry of 4 events in a frame released none of its credits (2 or 3 such
+entries in the two frames), so the bank then took a pair only while it held
+at most 5 events, and its hot entries then held 2 or 3. The slice held words
+for 388 to 806 cycles, lane 2 dropped at least 90 words in every frame (255,
+the summary's limit, once), and every seed failed on the drops and on 24 of
+slice 2's 32 records.
+
+The engine's checks of the function with ``merge_release``, ``signoff run
+signoff/qhe_engine.toml --only lock,design,bench,coverage,mutants`` at
+commit ``4538e65``, pass with lines at 99.4%, branches at 96.8%, and 96.7%
+(29 of 30) and 95% (19 of 20) of the mutants caught. Mutant 28 is caught by
+``merge_release``, and survivors 18 and 94 remain. The 12 runs of the bench
+take 32.0 s together, against 29.7 s before, and the bench now has as many
+runs as the sign-off allows.
