@@ -18,16 +18,15 @@ qhe_engine,wire_length_um,474371
 qhe_slice,bench_edge_update_cycles,525
 qhe_slice,bench_events_per_cycle,1
 qhe_slice,bench_scan_lanes,2
-qhe_slice,cell_area_um2,6473.97
+qhe_slice,cell_area_um2,6531.94
 qhe_slice,core_area_um2,26015.4
 qhe_slice,die_area_um2,27433.7
-qhe_slice,edge_update_slack_cycles,14
+qhe_slice,edge_update_slack_cycles,10
 qhe_slice,excepted_endpoints,0
 qhe_slice,exceptions,2
-qhe_slice,hold_slack_ns,0.010868
+qhe_slice,hold_slack_ns,0.009514
 qhe_slice,period_ns,1
-qhe_slice,power_mw,52.908
-qhe_slice,setup_slack_ns,0.038109
-qhe_slice,synth_cells,42341
+qhe_slice,setup_slack_ns,0.047033
+qhe_slice,synth_cells,42258
 qhe_slice,timed_endpoints,24658
-qhe_slice,wire_length_um,271631
+qhe_slice,wire_length_um,274140
