@@ -91,3 +91,68 @@ The figures equal those of the first run (setup +38.1 ps at SS, hold +10.9 ps
 at FF, IR drop 0.48%, 52.9 mW). Timing, power and IR drop rest on the SRAMs'
 typical-only views and remain estimates; the DRC and LVS notes of the first
 run apply unchanged.
+
+Run slice-5: the slice after the credit change and with spares
+----------------------------------------------------------------
+
+The slice was built again from synthesis at commit ``40ff644``: the bank
+queues' credit bound of 9 (RTL), about 1% spare cells placed after the first
+legalization, the SRAM clock buffers hung where their branch net passes
+nearest (a relay halves a stub over 50 um), and a GDS streamed without time
+stamps. The whole sign-off took 51 minutes on 5 jobs, beside other runs::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR power        0 of 1 items passed
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   SIGNOFF FAIL qhe_slice (not signed off): 26 passed; failed: power, ir
+
+The locked limits now take each SRAM's power from its Liberty view alone
+(``macro_mw`` of 0.0), and the command refuses a macro power that is not
+above zero, so power and IR drop cannot be judged by it. Both stand in
+``signoff/pending`` as tool rows, and the own check ``make power-ir`` stands
+in for them. Every other check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-4
+     - slice-5
+   * - setup slack, SS / TT / FF (func)
+     - +38.1 / +154.5 / +200.6 ps
+     - +47.0 / +156.4 / +205.0 ps
+   * - hold slack, SS / TT / FF (func)
+     - +34.5 / +20.6 / +10.9 ps
+     - +29.3 / +20.0 / +9.5 ps
+   * - clock skew, latency at SS
+     - 24.5 ps, 183.0 ps
+     - 28.1 ps, 170.2 ps
+   * - port-register skew, clock-pin slew at typical
+     - 8.7 ps, 27.8 ps
+     - 6.7 ps, 25.3 ps
+   * - placed cells, of them spares
+     - 47,752, none
+     - 48,513, 468
+   * - utilization after routing
+     - 52.8%
+     - 53.0%
+   * - DRC markers judged (stock markers not judged)
+     - 0
+     - 0 (22,058)
+   * - lines, branches covered
+     - 100%, 98.7%
+     - 100%, 98.7%
+   * - mutants caught, all and control
+     - 86.7%, 90%
+     - 93.3%, 95%
+   * - edge-update slack at two scan lanes
+     - 14 cycles
+     - 10 cycles (530 of 540)
+
+Timing rests on the SRAMs' typical-only views and is an estimate. The hold
+slack at FF fell by 1.4 ps, the edge-update slack by 4 cycles, since a marker
+now waits for the banks' credits.

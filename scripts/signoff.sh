@@ -63,6 +63,7 @@ for level in $levels; do
   step "${level}_eco" "$make_command" LEVEL="$level" kit-eco
   step "${level}_eco_targets" "$make_command" LEVEL="$level" kit-eco-check
   step "${level}_eco_signoff" signoff run "signoff/${level}_eco.toml" -j "$jobs"
+  step "${level}_eco_handoff" "$make_command" LEVEL="$level" STATE=eco handoff
 done
 
 if [ "$failed" -gt 0 ]; then
