@@ -9,16 +9,16 @@ HANDOFF_STATES := frozen eco
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
-HANDOFF_SCRIPTS := flow/kit.tcl flow/lib/common.tcl flow/lib/corners.tcl flow/stages/handoff.tcl
+HANDOFF_SCRIPTS := flow/kit.tcl flow/kit_update.tcl flow/lib/common.tcl flow/lib/corners.tcl flow/stages/handoff.tcl
 
 ifeq ($(filter $(STATE),$(HANDOFF_STATES)),)
 $(error STATE=$(STATE) is not one of $(HANDOFF_STATES))
 endif
 
-# Extra environment of the layout sessions of a state, such as the
-# PLATFORM_DIR of the updated kit for the eco state
+# Extra environment of the layout sessions of a state: the eco state's views
+# are extracted and timed with the updated kit
 HANDOFF_ENV_frozen ?=
-HANDOFF_ENV_eco ?=
+HANDOFF_ENV_eco ?= HANDOFF_KIT_UPDATE=1
 
 # Name of this hand-off run and commit of the checkout, for the manifests.
 # Each is found once, when a recipe first needs it; HANDOFF_RUN may be given.

@@ -3,6 +3,12 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/corners.tcl
+
+# Take the updated kit's layer RC and extraction rules for the views after
+# the kit update
+if {[info exists ::env(HANDOFF_KIT_UPDATE)] && $::env(HANDOFF_KIT_UPDATE) eq "1"} {
+  source $::env(FLOW_DIR)/kit_update.tcl
+}
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set layout $::env(HANDOFF_DATABASE)
