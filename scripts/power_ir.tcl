@@ -6,13 +6,26 @@ proc fail {message} {
   exit 1
 }
 
-# Read the limit
+# Read the limit from its section, line by line
 set limits [open $::env(LIMITS)]
-set text [read $limits]
+set section ""
+set limit_pct ""
+while {[gets $limits line] >= 0} {
+  if {[regexp {^\s*\[+\s*([^]\s]+)\s*\]+} $line -> section]} {
+    continue
+  }
+  if {$section eq "limits" && [regexp {^\s*ir_drop_pct\s*=\s*(\S+)} $line -> limit_pct]} {
+    break
+  }
+}
 close $limits
-if {![regexp {\[limits\][^\[]*?\nir_drop_pct\s*=\s*([0-9.eE+-]+)} $text -> limit_pct] || ![string is double -strict $limit_pct]} {
+if {$limit_pct eq ""} {
   fail "no ir_drop_pct under \[limits\] in $::env(LIMITS)"
 }
+if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
+  fail "ir_drop_pct '$limit_pct' in $::env(LIMITS) is no positive number"
+}
+puts "power-ir: limit $limit_pct % from $::env(LIMITS)"
 
 # Read the typical corner and the layout
 set kit_dir $::env(PLATFORM_DIR)
