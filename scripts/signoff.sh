@@ -49,6 +49,12 @@ for level in $levels; do
   step "${level}_xprop_netlist" "$make_command" LEVEL="$level" VIEW=netlist xprop
   step "${level}_targets" "$make_command" LEVEL="$level" targets
   step "${level}_clocks" "$make_command" LEVEL="$level" clock-checks
+
+  # Power and IR drop of the slice, which the sign-off command cannot judge
+  # on the SRAMs' power of 0.0 mW in the locked limits
+  if [ "$level" = qhe_slice ]; then
+    step "${level}_power_ir" "$make_command" LEVEL="$level" power-ir
+  fi
 done
 
 # Flat timing of the top with the slices' own netlists and parasitics
