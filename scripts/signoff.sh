@@ -28,7 +28,7 @@ step() {
     failed=$((failed + 1))
     failures+=("$name")
   fi
-  grep -E '^(SIGNOFF|scan: (PASS|FAIL)|xprop: (PASS|FAIL)|targets: (PASS|FAIL) [0-9]|clocks: (PASS|FAIL) [0-9]|flat: (PASS|FAIL))' "$log" \
+  grep -E '^(SIGNOFF|scan: (PASS|FAIL)|xprop: (PASS|FAIL)|targets: (PASS|FAIL) [0-9]|clocks: (PASS|FAIL) [0-9]|flat: (PASS|FAIL)|power-ir: (PASS|FAIL))' "$log" \
     | sed 's/^/    /' || true
 }
 
