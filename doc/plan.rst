@@ -509,10 +509,20 @@ Supply enters from the die's bump array. The plan takes one bump per rail every
 TSV field, which gives about 135 bumps per rail. The top's IR analysis feeds
 only at those points. The 3% static-drop limit per rail is split as 1.0%
 inside a slice and 2.0% in the top, since the drops of the two levels add.
-Each SRAM counts 2.5 mW, so a slice's nine macros take 22.5 mW of the slice's
-expected 50 mW. A slice then draws about 2.4 W/mm2 over its 0.0212 mm2, and the
-die about 1.8 W/mm2 (about 420 mW over 0.235 mm2). At 0.63 V that is about
-5 mA per bump.
+Each SRAM counts 2.5 mW, which its Liberty view already carries (about
+2.7 mW at 1.0 GHz), so a slice's nine macros take about 24 mW of its roughly
+30 mW, and the engine draws about 250 mW. At 0.63 V that is about 3 mA per
+bump.
+
+The analysis loads each slice at the centre lines of its M6 supply pins, so
+the top's grid is sized from a slice's current per strap. An M7 strap of each
+rail runs either side of every slice's centre line, at a pitch of 10.656 um
+(a column step over 18), which takes the current off the M6 pins within a
+few microns. M8 is packed with 2.0 um straps at 3 um pitch, the rails
+alternating, and M9 carries 2.0 um straps, 10 um apart on each rail, out to
+the die edge so that the north row of bumps lands. 2.0 um is the kit's
+largest width on M8 and M9. Each 40 um bump column lands on its rail's
+nearest M9 strap, which gives 188 VDD and 160 VSS bumps.
 
 Sizes and margins
 -----------------

@@ -11,82 +11,105 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
-The design is not signed off. Both levels are routed to GDS at full size. The
-slice gives SIGNOFF PASS (run slice-4, `runs/slice_signoff.rst`). The top's
-whole sign-off run after its ECO (run engine-7, `runs/engine_signoff.rst`)
-passes 28 checks and fails one: the static IR drop of the top's grid, 3.5%
-(VDD) and 4.5% (VSS) against 2.0%, which stands in `signoff/pending`.
+The design is not signed off. Both levels are routed to GDS at full size,
+before and after the late kit update. The slice passes every check of its
+whole sign-off run but power and IR drop (run slice-5), which the sign-off
+command cannot judge: it refuses the locked limits' SRAM power of 0.0 mW
+(the SRAM Liberty views carry that power already), so both stand in
+`signoff/pending` as tool rows and the project's own check `make power-ir`
+stands in for them (41.1 mW, 0.44% drop, an estimate). The top's whole run
+is @TOP_RUN@. Release 1.0 is not made, since the release bars allow no open
+item.
 
-The RTL is frozen at commit `6b47c57`: every layout and sign-off run below
-uses that RTL, and it may change only where a report, a review or a failing
-test gives a reason. The late kit update by ECO has not started.
+The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
+for the bank queues' credit bound (a review finding: two of eight queue
+entries could never be taken). Every layout and sign-off run below uses
+that RTL.
 
 ## Targets and results
 
-Slice figures come from run slice-4 (commit `e1e1686`, whose slice layout
-the later commits rebuild unchanged), top figures from run engine-7 (commit
-`8964754`) unless the row says otherwise. Timing, power and IR drop rest on
-the typical-only SRAM views derated by 10%, so they are estimates.
+Slice figures come from run slice-5 (commit `40ff644`), top figures from
+run engine-8 (commit `c1de085`), both on the layouts that the later commits
+rebuild unchanged, unless the row says otherwise. Timing, power and IR drop
+rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +38.1 ps | +91.6 ps | slice-4, engine-7 |
-| Hold slack at FF, extracted | 0 | +10.9 ps | +16.1 ps | slice-4, engine-7 |
-| Flat timing across the hierarchy (own check) | no negative slack | | setup +36.2 ps, hold +11.7 ps (inside a slice); across the slice edge +119.0 and +30.4 ps | engine-7, `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,341 synthesized, 47,752 routed | 19,203 synthesized, 40,708 routed | slice-4, engine-7 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | @TOP_SETUP@ | slice-5, engine-8 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | @TOP_HOLD@ | slice-5, engine-8 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass | `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | @TOP_SYNTH@ synthesized, 27,666 routed (247 spares) | slice-5, engine-8 |
+| Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
-| Start utilization | 52% | 50.9% at global placement (52.8% routed) | | slice-2, `make targets` |
-| Outline | about 2:1 | outline 181.44 x 151.20 um, core 177.12 x 146.88 um | die 763.78 x 388.80 um (1.96:1) | engine-7, `make targets` |
-| Channels between partitions | at most 12 um | | 10.37 um | engine-7, `make targets` |
-| TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | engine-7, `make targets` |
-| SLVT share | at most 35% | 4.2% | 0.5% | slice-4, engine-7 |
-| Banned classes of the kit update | at most 5% (own rule) | 0% | 0% | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 27.8 ps; 43.2 ps | 28.7 ps; 51.7 ps | slice-4, engine-7, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 8.7 ps (sign-off); 7.1 ps (own) | 24.6 ps (sign-off); 31.9 ps (own, fe_clk at SS: open) | slice-4, engine-7, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.48% | 3.52% VDD, 4.50% VSS (open) | slice-4, engine-7 |
-| Power, workload | | 52.9 mW | 431.3 mW | slice-4, engine-7 |
-| Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,300 flops | `make scan-flush`, engine-7 |
+| Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
+| Outline | about 2:1 | outline 181.44 x 151.20 um, core 177.12 x 146.88 um (27,434 um2, goal 27,450) | die 763.78 x 388.80 um (1.96:1, 296,956 um2, goal 297,000) | `make targets` |
+| Channels between partitions | at most 12 um | | 10.37 um | `make targets` |
+| TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
+| SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
+| Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | @TOP_SLEW@; 53.5 ps | slice-5, engine-8, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | @TOP_PORTSKEW@ (sign-off); 16.6 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | @TOP_IR@ | `make power-ir`, engine-8 |
+| Power | | 41.1 mW (own check, vectorless, TT) | @TOP_POWER@ | `make power-ir`, engine-8 |
+| Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
 | Engine throughput | at least 7.95 events a core cycle | | 8.000 | engine bench, workload |
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
-| Edge update | 540 cycles at 2 lanes | worst 526, slack 14 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | slice-4, engine-7 |
-| Mutants caught (all, control) | 85%, 70% | 86.7%, 90% | 96.7%, 95% | slice-4, engine-7 |
-| DRC, router violations | none | 0, 0 | 0, 0 | slice-4, engine-7 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF FAIL (ir) | slice-4, engine-7 |
+| Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
+| Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | @TOP_COV@ | slice-5, engine-8 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | @TOP_MUT@ | slice-5, engine-8 |
+| DRC, router violations | none | 0, 0 | @TOP_DRC@ | slice-5, engine-8 |
+| Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
+| Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
+| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL (power, ir: tool rows) | @TOP_VERDICT@ | slice-5, engine-8 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | @ECO_SLICE_VERDICT@ | not run whole (logic and timing passed on the layout before this rebuild) | slice-eco-2 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table (`doc/design_review.rst`), the reference model and its self-test, the
-full RTL of both levels (frozen), both benches, coverage and mutant draws
-above their bars, constraints for both modes, and both levels routed to GDS.
-The slice passes its whole sign-off. The top passes every sign-off check but
-IR drop, after an ECO stage on its routed database that split one long
-fe_clk branch (117 ps of slew at typical before) and repaired the lane
-inputs' hold at the fast corner (-5.6 ps before, run engine-6). The
-project's own checks run from `make signoff`: scan shift through every chain,
-the four-state reset check on RTL and netlists, the floorplan and layout
-targets, clock-pin slew and port-register skew, hand-off views of both
-levels, and flat timing of the top; each was seen to fail on planted faults.
+table (`doc/design_review.rst`) with the review of the credit change, the
+reference model and its self-test, the RTL of both levels, both benches,
+coverage and mutant draws above their bars, constraints for both modes, and
+both levels routed to GDS. Since run engine-7 the top's grid was rebuilt
+(M7 straps matched to the slices' M6 pins, M8 and M9 at 2.0 um, the north
+row of bumps reached), its hold buffers fell from 15,209 to 1,668 (a hold
+margin of 10 ps, the top's chains stitched again by clock branch, and
+repair of missed ends only), the fe_clk leaves that ran ahead of the lane
+registers were delayed, spare cells were added at both levels, and GDS is
+streamed without time stamps. The late kit update is derived by script
+(`make kit-update`: 126 banned cells, capacitance raised on M1 to M7) and
+taken by a scripted ECO on each level's frozen routed layout
+(`make kit-eco`); neither level holds a banned cell, and the updated
+capacitance leaves setup and hold met, so the ECO changes no instance.
+Hand-off views of both levels before and after the ECO build from
+`make handoff STATE=frozen|eco`. The project's own checks run from
+`make signoff`; each was seen to fail on planted faults.
 
 Open:
 
-- The top's static IR drop (pending row `qhe_engine:ir`): the M8 and M9
-  grid needs more straps (the kit allows at most 2.0 um on M8 and M9) that
-  reach the north edge's bumps, then the top laid out and signed off
-  again.
-- The own clock check's port-register skew at the top: three lane-6 input
-  registers 31.9 ps before the fe_clk port registers' mean at SS, against
-  the plan's 30 ps (sign-off's own reading passes at 24.6 ps).
+- Power and IR drop of the slice and of its ECO (tool rows in
+  `signoff/pending`): the sign-off command refuses the locked SRAM power of
+  0.0 mW. The own check stands in, with a flat activity of 0.1 toggles a
+  cycle (no workload activity), so its 41.1 mW reads above the roughly
+  30 mW expected.
+@TOP_OPEN@- The top's ECO has not had a whole sign-off run on the updated kit; its
+  logic and timing groups passed on the layout before this rebuild
+  (engine-eco-1), and the rebuilt ECO layout is the same DEF as the frozen
+  one.
 - `make signoff` has not been run in one call from a clean checkout (about
-  three hours); each of its steps was run on its own on the layouts above.
-- The late kit update by ECO.
+  four hours with the ECOs); each of its steps was run on its own on the
+  layouts above.
+- Release 1.0 (`signoff run --release`) cannot pass while items are open.
+- CI takes about 40 minutes on 6 threads here against the aim of 20; its
+  three lanes are sized for a 15-core machine.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
-them the eight surviving mutants argued equivalent, the clock width rule the
-kit cannot draw, the hold buffers, and the cell counts above the estimates.
+them the bank stall rate above the plan's model, the thin hold margin at the
+top, the clock-pin slew close to its own rule, the five surviving mutants
+argued equivalent and the cell counts above the estimates.
 
 ## Using the repository
 
@@ -122,17 +145,27 @@ checks on the final layouts: the scan shift through every chain
 (`make scan-flush`), the four-state reset check on RTL and netlist
 (`make xprop`), the floorplan and layout targets (`make targets`), clock-pin
 slew and port-register skew at every corner and mode (`make clock-checks`),
-and flat timing of the top with the slices' own netlists and parasitics
-(`make flat-timing`). It takes about three hours, most of it in the top's DRC.
+the slice's power and IR drop (`make power-ir`), and flat timing of the top
+with the slices' own netlists and parasitics (`make flat-timing`). It then
+derives the updated kit (`make kit-update`), takes it by ECO on each level
+(`make kit-eco`), checks the ECO's targets (`make kit-eco-check`), runs the
+sign-off command on `signoff/qhe_slice_eco.toml` and
+`signoff/qhe_engine_eco.toml`, and writes the hand-off views after the ECO.
+It takes about four hours, most of it in the top's DRC.
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
-only when its inputs' content changes; `eco` is the top's), `make views` (the
-slice's abstract and timing views for the top), `make handoff LEVEL=...
-STATE=frozen|eco` (GDS, LEF, Liberty and SPEF per corner, netlist and SDC of
-a level, with a manifest, in `build/handoff/<level>/<state>/`; eco takes the
-ECO's layout from `build/<level>_eco/`),
-`make model-test` and `make picture LEVEL=... STAGE=... [DETAIL="x0 y0 x1 y1"]`.
+only when its inputs' content or the thread count changes; `eco` is the
+top's closure ECO), `make views` (the slice's abstract and timing views for
+the top), `make handoff LEVEL=... STATE=frozen|eco` (GDS, LEF, Liberty and
+SPEF per corner, netlist and SDC of a level, with a manifest, in
+`build/handoff/<level>/<state>/`; eco takes the ECO's layout from
+`build/<level>_eco/` and the updated kit), `make kit-test` and
+`make kit-eco-test` (planted faults of the derived kit and of the ECO
+check), `make stall-rate` and `make long-frame` (bank stalls and lane drops
+at full load, outside CI), `make grid-drop` and `make grid-ir` (the top's
+grid drop by layer and by OpenROAD's solver), `make model-test` and
+`make picture LEVEL=... STAGE=... [DETAIL="x0 y0 x1 y1"]`.
 
 ## Layout
 
