@@ -107,6 +107,40 @@ pruned SLVT Liberty of the updated kit in every corner. A slice run with
 slack (+31.6 ps at SS, +11.4 ps at FF). The top has not been timed on them. The kit update needs no RTL or bench change, so
 the ECO applies no patch.
 
+ECO of the rebuilt layouts
+--------------------------
+
+Runs slice-eco-2 and engine-eco-2 took the ECO on the layouts of runs
+slice-5 and engine-8 (the credit change, spares, the top's new grid and its
+hold rework). Again neither level holds a banned cell, nothing misses on the
+updated kit, and the ECO changes no instance, so each ECO layout is the same
+DEF and GDS, byte for byte, as its frozen final layout. ``make kit-eco-check``
+passes 10 of 10 items on the slice and 8 of 8 on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned instances
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Changed share
+   * - slice, flow on the updated kit (slice-eco-2)
+     - 0
+     - +35.2
+     - +13.1
+     - 0 of 48,522
+   * - top, flow on the updated kit (engine-eco-2)
+     - 0
+     - +95.9
+     - +8.3
+     - 0 of 27,674
+
+The top's hold at FF stays above the ECO's 8 ps repair threshold by 0.3 ps,
+so no hold buffer was added. The slice's whole sign-off on the updated kit
+is run slice-eco-2 (``signoff/qhe_slice_eco.toml``); the top's was not run
+whole in this pass.
+
 Trial with planted cells
 ------------------------
 
