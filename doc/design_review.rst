@@ -400,3 +400,17 @@ These are open and not yet answered by a change.
      - If the foundry takes BUFx*f as a family of its own, BUFx4f in SLVT
        would be banned too; the frozen layouts hold at most one such
        instance.
+   * - The slice's power and IR drop are judged by an own check with a flat
+       activity, since the sign-off command refuses the locked SRAM power
+       of 0.0 mW.
+     - low
+     - ``make power-ir``: 41.1 mW at TT with 0.1 toggles a cycle on every
+       net, gated clocks counted as running, against about 30 mW expected
+       from the workload; VDD 0.44% and VSS 0.42% against 1.0%, fed along
+       every M6 strap.
+   * - The top's hold margin at the fast corner on the updated kit is
+       thin.
+     - low
+     - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
+       repair threshold, so a small change of the layout may add hold
+       buffers in the ECO.
