@@ -194,6 +194,28 @@ router's and the sign-off deck's judged markers.
      - 40,708
      - 296,956 die
      - `Kit update <kit_update.rst>`_
+   * - slice-5
+     - slice
+     - GDS, sign-off
+     - 0 (+47.0)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 48,513
+     - 27,434 die
+     - `Slice sign-off <slice_signoff.rst>`_
+   * - engine-grid
+     - top
+     - GDS, sign-off (ir, grid, routing)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router; deck not run)
+     - \-
+     - 296,956 die
+     - `Top grid <engine_grid.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.
