@@ -110,10 +110,10 @@ for slices 4 to 7. The top's own chains (bits 64 to 71) sit at the south
 centre with the clocks, the resets and ``scan_en``.
 
 Budgets count from the mean clock arrival at the block's port registers, and
-the plan keeps every port register within 30 ps of that mean. Run engine-7
-meets this by the sign-off reading (24.6 ps). The project's own clock check
-reads 31.9 ps for three lane-6 input registers at the slow corner, which is
-still open. The block is timed with a ``BUFx4_ASAP7_75t_L``
+the plan keeps every port register within 30 ps of that mean. The
+project's own clock check of run engine-8 reads at most 18.8 ps for the
+``fe_clk`` port registers and 15.3 ps for those of ``core_clk``, at the slow
+corner. The block is timed with a ``BUFx4_ASAP7_75t_L``
 driving each input and 10 fF on each output. The scan budgets are 40% of the
 clock period in each mode, which leaves room for the tester and the pads.
 
@@ -238,8 +238,9 @@ its top layer. Take their positions from the LEF of the views you integrate,
 because the grid can differ between hand-offs.
 
 The grid is designed for one bump per rail every 40 um in each direction, with
-none over the TSV field, which gives about 135 bumps per rail and about 5 mA
-per bump at 0.63 V. The static IR-drop budget is 3% per rail at those bumps,
+none over the TSV field. Each bump column lands on its rail's nearest M9
+strap, which gives 188 ``VDD`` and 160 ``VSS`` bumps and about 3 mA per bump at
+0.63 V. The static IR-drop budget is 3% per rail at those bumps,
 split as 1.0% inside each slice and 2.0% in the top, because the drops of the
 two levels add.
 

@@ -216,6 +216,17 @@ router's and the sign-off deck's judged markers.
      - \-
      - 296,956 die
      - `Top grid <engine_grid.rst>`_
+   * - slice-eco-2
+     - slice
+     - kit update ECO, GDS, sign-off
+     - 0 (+40.3)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 48,513
+     - 27,434 die
+     - `Kit update <kit_update.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

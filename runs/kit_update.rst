@@ -137,9 +137,25 @@ passes 10 of 10 items on the slice and 8 of 8 on the top.
      - 0 of 27,674
 
 The top's hold at FF stays above the ECO's 8 ps repair threshold by 0.3 ps,
-so no hold buffer was added. The slice's whole sign-off on the updated kit
-is run slice-eco-2 (``signoff/qhe_slice_eco.toml``); the top's was not run
-whole in this pass.
+so no hold buffer was added.
+
+The slice's whole sign-off on the updated kit, run slice-eco-2
+(``signoff/qhe_slice_eco.toml``, commit ``249b0e0``, 75 minutes on 3 jobs
+beside other runs)::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   SIGNOFF OPEN qhe_slice_eco (not signed off): 27 passed; open: power, ir
+
+Setup at SS is +40.3 ps and hold at FF +11.1 ps on the updated kit (+47.0 and
++9.5 ps on the installed one, run slice-5), and the changed share is 0. Power
+and IR drop stop on the locked SRAM power of 0.0 mW, as in run slice-5, and
+stand in the pending list as tool rows. The top's ECO was not run whole in
+this pass; its function, logic, timing and layout groups ran on their own
+(below).
 
 Trial with planted cells
 ------------------------

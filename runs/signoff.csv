@@ -30,3 +30,19 @@ qhe_slice,setup_slack_ns,0.047033
 qhe_slice,synth_cells,42258
 qhe_slice,timed_endpoints,24658
 qhe_slice,wire_length_um,274140
+qhe_slice_eco,bench_edge_update_cycles,525
+qhe_slice_eco,bench_events_per_cycle,1
+qhe_slice_eco,bench_scan_lanes,2
+qhe_slice_eco,cell_area_um2,6531.94
+qhe_slice_eco,core_area_um2,26015.4
+qhe_slice_eco,die_area_um2,27433.7
+qhe_slice_eco,eco_changed_share,0
+qhe_slice_eco,edge_update_slack_cycles,10
+qhe_slice_eco,excepted_endpoints,0
+qhe_slice_eco,exceptions,2
+qhe_slice_eco,hold_slack_ns,0.011067
+qhe_slice_eco,period_ns,1
+qhe_slice_eco,setup_slack_ns,0.040339
+qhe_slice_eco,synth_cells,42258
+qhe_slice_eco,timed_endpoints,24658
+qhe_slice_eco,wire_length_um,274140

@@ -48,7 +48,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
 | Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | @TOP_SLEW@; 53.5 ps | slice-5, engine-8, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | @TOP_PORTSKEW@ (sign-off); 16.6 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | @TOP_PORTSKEW@ (sign-off); 18.8 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
 | Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | @TOP_IR@ | `make power-ir`, engine-8 |
 | Power | | 41.1 mW (own check, vectorless, TT) | @TOP_POWER@ | `make power-ir`, engine-8 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
