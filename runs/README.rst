@@ -227,6 +227,17 @@ router's and the sign-off deck's judged markers.
      - 48,513
      - 27,434 die
      - `Kit update <kit_update.rst>`_
+   * - engine-8
+     - top
+     - ECO, GDS, sign-off (stopped in DRC)
+     - 0 (+101.4 flow)
+     - 0
+     - +6.9 (FF, flow)
+     - 0
+     - 0 (router; deck not ended)
+     - 27,666
+     - 296,956 die
+     - `Top sign-off <engine_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

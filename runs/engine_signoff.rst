@@ -163,3 +163,53 @@ PASS (72 chains), four-state check PASS on the netlist, flat timing PASS
 (worst setup +36.2 ps at SS inside a slice, worst hold +11.7 ps at FF inside
 a slice, +30.4 ps across the slice edge), and the clock check 18 of 20 with
 the port-register skew miss described above.
+
+Run engine-8: the rebuilt top
+-----------------------------
+
+The top was built again at commit ``c1de085`` on the slice of run slice-5:
+the new grid (Top grid run record), the hold margin of 10 ps with the top's
+chains stitched again by clock branch and repair of missed ends only (Top
+hold buffers run record), the early fe_clk leaves delayed after the tree, and
+spare cells. Its whole sign-off run was stopped after 79 minutes on 12 jobs,
+with the DRC deck on about 100 of its 601 windows, since the deck would not
+have ended for another two hours; every check that had ended passed::
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 18 (all), survivor 94 (control)
+   PASS  lvs          7 of 7 items passed
+
+An earlier start of the same run had failed gatesim: from an all-ones start
+state, the slices (simulated from their RTL) met a bank queue that looked
+full two cycles before their reset arrived, and the new queue-overflow
+assertion stopped every run. The engine bench now holds the design's
+assertions off until both resets have reached every register.
+
+The timing and layout groups then ran on their own on the same layout
+(``--only timing,layout``):
+
+   PASS  power        4 of 4 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+
+At this commit the timing group (slack, clocks, electrical) and the IR drop
+had not ended. The flow's final report of the same layout reads setup
++101.4 ps at SS and hold +6.9 ps at FF; OpenROAD's solver reads 0.62% on
+both rails (``make grid-ir``).
+
+The DRC deck was not run to its end on this layout, so the new M8 grid
+(about two thirds metal, at the kit's largest width) has no DRC verdict in
+this pass. The top's clock-pin slew at typical is 53.5 ps against the own
+rule of 54 ps, and its hold buffers are 1,668 in the final layout (lane
+inputs 759, scan hops between clock branches 208, paths inside the top
+between branches 215, paths from the slices 484, other ports 2), against
+15,209 in run engine-7.

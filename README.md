@@ -18,7 +18,7 @@ command cannot judge: it refuses the locked limits' SRAM power of 0.0 mW
 (the SRAM Liberty views carry that power already), so both stand in
 `signoff/pending` as tool rows and the project's own check `make power-ir`
 stands in for them (41.1 mW, 0.44% drop, an estimate). The top's whole run
-is @TOP_RUN@. Release 1.0 is not made, since the release bars allow no open
+is run engine-8: every check that ended passed, among them the bench, gate-level simulation, equivalence, mutants and LVS, but the run was stopped with its DRC deck on about 100 of 601 windows, two hours short of its end, so the top has no verdict. Release 1.0 is not made, since the release bars allow no open
 item.
 
 The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
@@ -35,10 +35,10 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | @TOP_SETUP@ | slice-5, engine-8 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | @TOP_HOLD@ | slice-5, engine-8 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +101.4 ps (flow's final report; sign-off's timing group had not ended at this commit) | slice-5, engine-8 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | +6.9 ps (flow's final report, as above) | slice-5, engine-8 |
 | Flat timing across the hierarchy (own check) | no negative slack | | pass | `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | @TOP_SYNTH@ synthesized, 27,666 routed (247 spares) | slice-5, engine-8 |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,211 synthesized, 27,666 routed (247 spares) | slice-5, engine-8 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
 | Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
@@ -47,10 +47,10 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
 | SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | @TOP_SLEW@; 53.5 ps | slice-5, engine-8, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | @TOP_PORTSKEW@ (sign-off); 18.8 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | @TOP_IR@ | `make power-ir`, engine-8 |
-| Power | | 41.1 mW (own check, vectorless, TT) | @TOP_POWER@ | `make power-ir`, engine-8 |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | not read by sign-off yet; 53.5 ps | slice-5, engine-8, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | not read by sign-off yet (sign-off); 18.8 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.62% VDD and VSS (OpenROAD's solver, `make grid-ir`); sign-off 1.07% VDD, 1.08% VSS at the slices' earlier 52.9 mW (run engine-grid) | `make power-ir`, engine-8 |
+| Power | | 41.1 mW (own check, vectorless, TT) | sign-off's power check passes (engine-8) | `make power-ir`, engine-8 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
@@ -58,14 +58,14 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
 | Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
 | Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | @TOP_COV@ | slice-5, engine-8 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | @TOP_MUT@ | slice-5, engine-8 |
-| DRC, router violations | none | 0, 0 | @TOP_DRC@ | slice-5, engine-8 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% (engine bench run of `4538e65`; engine-8 passes coverage) | slice-5, engine-8 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | slice-5, engine-8 |
+| DRC, router violations | none | 0, 0 | deck not run to its end (stopped at about 100 of 601 windows); 0 router | slice-5, engine-8 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL (power, ir: tool rows) | @TOP_VERDICT@ | slice-5, engine-8 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | @ECO_SLICE_VERDICT@ | not run whole (logic and timing passed on the layout before this rebuild) | slice-eco-2 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL (power, ir: tool rows) | no verdict: run engine-8 stopped before its DRC ended; every ended check passed | slice-5, engine-8 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN (power, ir: tool rows), setup +40.3 ps, hold +11.1 ps | not run whole (logic and timing passed on the layout before this rebuild) | slice-eco-2 |
 
 ## What is closed and what is open
 
@@ -95,7 +95,11 @@ Open:
   0.0 mW. The own check stands in, with a flat activity of 0.1 toggles a
   cycle (no workload activity), so its 41.1 mW reads above the roughly
   30 mW expected.
-@TOP_OPEN@- The top's ECO has not had a whole sign-off run on the updated kit; its
+- The top's DRC on the rebuilt layout: the deck, about two hours at 12
+  jobs with the new M8 and M9 grid, was stopped before its end, so the new
+  grid (M8 about two thirds metal, at the kit's largest width) has no DRC
+  verdict, and the top has no sign-off verdict.
+- The top's ECO has not had a whole sign-off run on the updated kit; its
   logic and timing groups passed on the layout before this rebuild
   (engine-eco-1), and the rebuilt ECO layout is the same DEF as the frozen
   one.
@@ -103,8 +107,9 @@ Open:
   four hours with the ECOs); each of its steps was run on its own on the
   layouts above.
 - Release 1.0 (`signoff run --release`) cannot pass while items are open.
-- CI takes about 40 minutes on 6 threads here against the aim of 20; its
-  three lanes are sized for a 15-core machine.
+- CI took 27 minutes on 8 threads here (15 passed, 0 failed, on a fresh
+  clone of `a613853` with an empty HOME), against the aim of 20; its three
+  lanes are sized for a 15-core machine.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
 them the bank stall rate above the plan's model, the thin hold margin at the
