@@ -200,9 +200,13 @@ The timing and layout groups then ran on their own on the same layout
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
    PASS  macros       7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
 
-At this commit the timing group (slack, clocks, electrical) and the IR drop
-had not ended. The flow's final report of the same layout reads setup
+At this commit the clocks, sdc and IR drop checks of that run had not
+ended. The flow's final report of the same layout reads setup
 +101.4 ps at SS and hold +6.9 ps at FF; OpenROAD's solver reads 0.62% on
 both rails (``make grid-ir``).
 

@@ -35,8 +35,8 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +101.4 ps (flow's final report; sign-off's timing group had not ended at this commit) | slice-5, engine-8 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | +6.9 ps (flow's final report, as above) | slice-5, engine-8 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +101.4 ps (flow's final report); sign-off's slack check passes 36 of 36 | slice-5, engine-8 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | +6.9 ps (flow's final report); sign-off's slack check passes | slice-5, engine-8 |
 | Flat timing across the hierarchy (own check) | no negative slack | | pass | `make flat-timing` |
 | Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,211 synthesized, 27,666 routed (247 spares) | slice-5, engine-8 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
