@@ -35,3 +35,28 @@ grid-ir: grid-sources
 	  echo "grid-ir: $$net $$(grep -h 'Worstcase IR drop' $(GRID_OUT)/$$net.log | awk '{print $$(NF-1)}') V," \
 	    "$$(grep -h 'Percentage drop' $(GRID_OUT)/$$net.log | awk '{print $$(NF-1)}') %"; \
 	done | tee $(GRID_OUT)/ir.txt
+
+# Judge the routed top's drop against the locked limit, each slice at the
+# total power that its own check measured (make power-ir LEVEL=qhe_slice).
+# The sign-off command takes a slice's power from the slice's own run, whose
+# power check does not end on the locked SRAM power of 0.0 mW, so its drop at
+# the top leaves the slices' current out; this check stands in for it.
+GRID_CHECK_OUT ?= $(BUILD)/qhe_engine/grid_check
+GRID_SLICE_POWER ?= $(BUILD)/qhe_slice/power_ir/power_ir.txt
+GRID_LIMITS ?= signoff/qhe_engine.limits.toml
+
+.PHONY: grid-ir-check grid-ir-faults
+
+grid-ir-check:
+	@test -f $(GRID_SLICE_POWER) || { echo "grid-ir: FAIL no slice power in $(GRID_SLICE_POWER) (make power-ir LEVEL=qhe_slice)"; exit 1; }
+	@test -f $(BUILD)/qhe_engine/7_final.def || { echo "grid-ir: FAIL no routed top in $(BUILD)/qhe_engine/7_final.def"; exit 1; }
+	@slice_mw=$$(awk '$$1 == "power_mw" { print $$2 }' $(GRID_SLICE_POWER)); \
+	  [ -n "$$slice_mw" ] || { echo "grid-ir: FAIL no power_mw in $(GRID_SLICE_POWER)"; exit 1; }; \
+	  echo "grid-ir: slices at $$slice_mw mW each (own check), top cells at $(GRID_TOP_MW) mW"; \
+	  rm -f $(GRID_CHECK_OUT)/ir.txt; \
+	  $(MAKE) --no-print-directory grid-ir GRID_STAGE=7_final GRID_OUT=$(GRID_CHECK_OUT) GRID_SLICE_MW=$$slice_mw
+	@python3 scripts/judge_ir.py --limits $(GRID_LIMITS) $(GRID_CHECK_OUT)/ir.txt
+
+# Plant faults in copies of the judge's inputs and expect each to fail
+grid-ir-faults:
+	BUILD=$(BUILD) GRID_CHECK_OUT=$(GRID_CHECK_OUT) GRID_LIMITS=$(GRID_LIMITS) bash tests/grid/planted_faults.sh

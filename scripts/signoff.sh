@@ -1,79 +1,127 @@
 #!/usr/bin/env bash
-# Sign-off of both levels, with the project's own checks
+# Sign-off of both levels and of their kit update ECOs, with the project's
+# own checks.
+#
+# The layouts are built first, in order, since each needs the one before it
+# (the top the slice's views, each ECO its frozen layout, the top's ECO the
+# slice's). The four sign-off runs then go side by side, each in a lane of its
+# own with a pinned job count, beside a fifth lane with the hand-off views and
+# the own checks. A failed step does not stop the later ones; the steps that
+# need its output fail in turn and are counted.
 
 set -uo pipefail
 
 make_command="${MAKE:-make}"
-jobs="${SIGNOFF_JOBS:-6}"
+top_jobs="${SIGNOFF_TOP_JOBS:-6}"
+slice_jobs="${SIGNOFF_SLICE_JOBS:-2}"
 log_dir="${SIGNOFF_LOG_DIR:-build/signoff_logs}"
 levels="${SIGNOFF_LEVELS:-qhe_slice qhe_engine}"
+# Configurations whose figures the run writes to runs/signoff.csv in place of
+# comparing them (after a change that moves them)
+record="${SIGNOFF_RECORD:-}"
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-passed=0
-failed=0
-failures=()
+has_level() {
+  case " $levels " in *" $1 "*) return 0 ;; esac
+  return 1
+}
 
-# Run one step with its output in a log and count it; a failed step does not stop the later ones
+# Run one step with its output in a log, and write PASS or FAIL to its
+# result file
 step() {
   local name="$1"
   shift
   local log="$log_dir/$name.log"
   echo "signoff: $(date +%H:%M:%S) $name: $*"
   if "$@" > "$log" 2>&1; then
+    echo PASS > "$log_dir/$name.result"
     echo "signoff: $(date +%H:%M:%S) $name: PASS"
-    passed=$((passed + 1))
   else
+    echo FAIL > "$log_dir/$name.result"
     echo "signoff: $(date +%H:%M:%S) $name: FAIL (last lines of $log)"
     tail -15 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
-    failures+=("$name")
   fi
-  grep -E '^(SIGNOFF|scan: (PASS|FAIL)|xprop: (PASS|FAIL)|targets: (PASS|FAIL) [0-9]|clocks: (PASS|FAIL) [0-9]|flat: (PASS|FAIL)|power-ir: (PASS|FAIL))' "$log" \
-    | sed 's/^/    /' || true
+  grep -E '^(SIGNOFF|grid-ir: (PASS|FAIL)|scan: (PASS|FAIL)|xprop: (PASS|FAIL)|targets: (PASS|FAIL) [0-9]|clocks: (PASS|FAIL) [0-9]|flat: (PASS|FAIL)|power-ir: (PASS|FAIL)|kit-eco-check: (PASS|FAIL))' "$log" \
+    | sed "s/^/    $name: /" || true
 }
 
+# Layouts to GDS, the slice's views for the top, and the ECOs on the updated kit
 for level in $levels; do
-  # Layout to GDS, and the views the next level and the hand-off take
   step "${level}_layout" "$make_command" LEVEL="$level" gds
   if [ "$level" = qhe_slice ]; then
     step "${level}_views" "$make_command" views
   fi
-  step "${level}_handoff" "$make_command" LEVEL="$level" handoff
-
-  # The sign-off command, every check
-  step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs"
-
-  # Own checks: scan shift, four-state reset, targets and clocks of the final layout
-  step "${level}_scan" "$make_command" LEVEL="$level" scan-flush
-  step "${level}_xprop_rtl" "$make_command" LEVEL="$level" VIEW=rtl xprop
-  step "${level}_xprop_netlist" "$make_command" LEVEL="$level" VIEW=netlist xprop
-  step "${level}_targets" "$make_command" LEVEL="$level" targets
-  step "${level}_clocks" "$make_command" LEVEL="$level" clock-checks
-
-  # Power and IR drop of the slice, which the sign-off command cannot judge
-  # on the SRAMs' power of 0.0 mW in the locked limits
-  if [ "$level" = qhe_slice ]; then
-    step "${level}_power_ir" "$make_command" LEVEL="$level" power-ir
-  fi
 done
-
-# Flat timing of the top with the slices' own netlists and parasitics
-case " $levels " in
-  *" qhe_engine "*) step flat_timing "$make_command" flat-timing ;;
-esac
-
-# Kit update ECO of each level on its frozen layout, then its own targets
-# and the sign-off command on the updated kit
 step kit_update "$make_command" kit-update
 for level in $levels; do
   step "${level}_eco" "$make_command" LEVEL="$level" kit-eco
-  step "${level}_eco_targets" "$make_command" LEVEL="$level" kit-eco-check
-  step "${level}_eco_signoff" signoff run "signoff/${level}_eco.toml" -j "$jobs"
-  step "${level}_eco_handoff" "$make_command" LEVEL="$level" STATE=eco handoff
 done
 
+# Each sign-off run in a lane of its own
+lane_signoff() {
+  local level="$1" jobs="$2" flags=()
+  case " $record " in *" $level "*) flags=(--record) ;; esac
+  step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs" "${flags[@]}"
+}
+pids=()
+for level in $levels; do
+  if [ "$level" = qhe_engine ]; then jobs="$top_jobs"; else jobs="$slice_jobs"; fi
+  lane_signoff "$level" "$jobs" &
+  pids+=($!)
+  lane_signoff "${level}_eco" "$jobs" &
+  pids+=($!)
+done
+
+# Hand-off views and own checks: scan shift, four-state reset, targets,
+# clocks, the slice's power and IR drop (which the sign-off command cannot
+# judge on the SRAMs' power of 0.0 mW in the locked limits), flat timing of
+# the top with the slices' own netlists and parasitics, the top's IR drop
+# with the slices at their own check's power (which the sign-off command
+# leaves out for the same reason), and each ECO's targets
+lane_own() {
+  local level
+  for level in $levels; do
+    step "${level}_handoff" "$make_command" LEVEL="$level" handoff
+    step "${level}_scan" "$make_command" LEVEL="$level" scan-flush
+    step "${level}_xprop_rtl" "$make_command" LEVEL="$level" VIEW=rtl xprop
+    step "${level}_xprop_netlist" "$make_command" LEVEL="$level" VIEW=netlist xprop
+    step "${level}_targets" "$make_command" LEVEL="$level" targets
+    step "${level}_clocks" "$make_command" LEVEL="$level" clock-checks
+    if [ "$level" = qhe_slice ]; then
+      step "${level}_power_ir" "$make_command" LEVEL="$level" power-ir
+    fi
+  done
+  if has_level qhe_engine; then
+    step flat_timing "$make_command" flat-timing
+    step qhe_engine_grid_ir "$make_command" grid-ir-check
+  fi
+  for level in $levels; do
+    step "${level}_eco_targets" "$make_command" LEVEL="$level" kit-eco-check
+    step "${level}_eco_handoff" "$make_command" LEVEL="$level" STATE=eco handoff
+  done
+}
+lane_own &
+pids+=($!)
+wait "${pids[@]}"
+
+# Count the steps; a step without a result is a failure
+passed=0
+failed=0
+failures=()
+for log in "$log_dir"/*.log; do
+  name=$(basename "$log" .log)
+  if [ "$(cat "$log_dir/$name.result" 2>/dev/null)" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
 fi
+echo "signoff: verdicts"
+grep -H '^SIGNOFF' "$log_dir"/*_signoff.log | sed 's/^/    /' || true
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

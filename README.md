@@ -143,20 +143,26 @@ The sign-off of both levels from a clean checkout is:
 
     make signoff
 
-It builds each level to GDS (the slice first, since the top takes its views),
-writes the hand-off views, runs the whole sign-off command on
-`signoff/qhe_slice.toml` and `signoff/qhe_engine.toml`, then the project's own
-checks on the final layouts: the scan shift through every chain
-(`make scan-flush`), the four-state reset check on RTL and netlist
-(`make xprop`), the floorplan and layout targets (`make targets`), clock-pin
-slew and port-register skew at every corner and mode (`make clock-checks`),
-the slice's power and IR drop (`make power-ir`), and flat timing of the top
-with the slices' own netlists and parasitics (`make flat-timing`). It then
-derives the updated kit (`make kit-update`), takes it by ECO on each level
-(`make kit-eco`), checks the ECO's targets (`make kit-eco-check`), runs the
-sign-off command on `signoff/qhe_slice_eco.toml` and
-`signoff/qhe_engine_eco.toml`, and writes the hand-off views after the ECO.
-It takes about four hours, most of it in the top's DRC.
+It first builds each level to GDS (the slice first, since the top takes its
+views), derives the updated kit (`make kit-update`) and takes it by ECO on
+each level (`make kit-eco`). The four whole runs of the sign-off command
+(`signoff/qhe_slice.toml`, `signoff/qhe_engine.toml` and their `_eco`
+configurations on the updated kit) then go side by side, each in a lane of
+its own with a pinned job count (`SIGNOFF_TOP_JOBS`, 6 by default, and
+`SIGNOFF_SLICE_JOBS`, 2), beside a fifth lane with the hand-off views of both
+states and the project's own checks on the final layouts: the scan shift
+through every chain (`make scan-flush`), the four-state reset check on RTL
+and netlist (`make xprop`), the floorplan and layout targets (`make
+targets`), clock-pin slew and port-register skew at every corner and mode
+(`make clock-checks`), the slice's power and IR drop (`make power-ir`), flat
+timing of the top with the slices' own netlists and parasitics (`make
+flat-timing`), the top's IR drop with each slice at its own check's power
+(`make grid-ir-check`, since the sign-off command takes a slice's power from
+its run, whose power check does not end) and the ECO's targets (`make kit-eco-check`). The logs are in
+`build/signoff_logs`. `SIGNOFF_RECORD` names the configurations whose
+figures the run writes to `runs/signoff.csv` in place of comparing them,
+after a change that moves them. The run ends with each configuration's verdict and a
+line `N passed, N failed`. The top's DRC takes most of its time.
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
