@@ -148,3 +148,20 @@ kit-eco-trial: $(KIT_UPDATE_FILES)
 	  $(foreach name,frozen_slow frozen_fast 7_final_slow 7_final_fast,$(KIT_TRIAL_DIR)/qhe_slice_eco/$(name).txt)
 	python3 scripts/check_eco.py --frozen $(KIT_TRIAL_FROZEN).def --eco $(KIT_TRIAL_DIR)/qhe_slice_eco/7_final.def \
 	  --banned $(KIT_UPDATE_DIR)/banned_cells.txt | tee $(KIT_TRIAL_DIR)/check_eco.txt
+
+# Named worst paths of a level's ECO layout on the updated kit, a report
+# with no verdict: setup at the slow corner, hold at the fast one, each in a
+# session of its own on the ECO's own extraction
+KIT_PATHS_THREADS ?= 2
+.PHONY: kit-paths
+kit-paths:
+	@test -f $(ECO_DIR)/7_final.odb || { echo "kit paths: FAIL no ECO layout $(ECO_DIR)/7_final.odb (make kit-eco)"; exit 1; }
+	@for corner in slow fast; do \
+	  LAYOUT_THREADS=$(KIT_PATHS_THREADS) KIT_PATHS_CORNER=$$corner KIT_PATHS_DB=$(ECO_DIR)/7_final.odb \
+	    KIT_PATHS_SPEF=$(ECO_DIR)/7_final_$$corner.spef KIT_PATHS_OUT=$(ECO_DIR)/7_final_named_$$corner \
+	    SLICE_VIEWS=$(SLICE_ECO_VIEWS) \
+	    $(subst -threads $(LAYOUT_THREADS),-threads $(KIT_PATHS_THREADS),$(PNR_CMD)) \
+	    -log $(ECO_DIR)/7_final_named_$$corner.log flow/stages/kit_paths.tcl > /dev/null \
+	    || { grep -E '^(Error|\[ERROR|kit paths: FAIL)' $(ECO_DIR)/7_final_named_$$corner.log; exit 1; }; \
+	  sed "s/^/kit paths: $(LEVEL) $$corner /" $(ECO_DIR)/7_final_named_$$corner.txt; \
+	done

@@ -157,6 +157,61 @@ stand in the pending list as tool rows. The top's ECO was not run whole in
 this pass; its function, logic, timing and layout groups ran on their own
 (below).
 
+Named paths after the ECO
+-------------------------
+
+``make kit-paths LEVEL=...`` times each ECO layout of the rebuilt levels
+(runs slice-eco-2 and engine-eco-2) on the updated kit, setup at the slow
+corner and hold at the fast one, each in a session of its own on the ECO's
+own extraction, and writes the worst path of each group in full to
+``build/LEVEL_eco/7_final_named_CORNER.paths``. The figures are the flow's
+timing, not sign-off's, and rest on the typical-only SRAM views (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, group
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Worst setup path
+   * - slice, SRAM read-modify-write (SRAM outputs to SRAM inputs)
+     - +143.3
+     - +176.8
+     - bank 1, set 0 ``rd_out[0]`` to set 1 ``wd_in[4]``
+   * - slice, from the SRAMs' outputs
+     - +35.2
+     - +163.0
+     - bank 0 set 1 ``rd_out[6]`` to lane 0's prefix register
+   * - slice, into the SRAMs' inputs
+     - +60.7
+     - +13.3
+     - lane 1's edge register to the edge table's ``wd_in[189]``
+   * - slice, through the scan lanes
+     - +49.3
+     - +13.1 (a scan shift hop)
+     - lane 1's candidate register to its edge register
+   * - top, lanes 0, 1, 4, 5: input ports to port registers
+     - +649.4, +700.6, +779.7, +800.1
+     - +21.9, +19.3, +9.3, +13.0
+     - ``fe_lane_valid[0]`` to lane 0's input register
+   * - top, lanes 0, 1, 4, 5: through the input stages
+     - +119.3, +116.9, +95.9, +133.3
+     - +8.8, +10.9, +9.9, +11.0 (FIFO scan hops and a drop synchronizer)
+     - lane 4's FIFO drop flag to its drop count
+   * - top, lanes 0, 1, 4, 5: input stage to the slice's pins
+     - +687.0, +673.0, +633.2, +593.8
+     - +43.5, +54.8, +47.8, +53.4
+     - lane 5's parser ``cfg_valid`` to ``u_slice_5/cfg_valid``
+
+The slice's worst setup path is an SRAM read into a lane's prefix
+register, the same figure as the level's worst slack; the read-modify-write
+loop through the banks keeps 143 ps. At the top the lanes that pass the TSV
+field keep over 590 ps from their parsers to the slices' pins, and the
+top's worst setup path (+95.9 ps) is lane 4's drop count inside its input
+stage. The thinnest hold margins, 8.8 to 9.9 ps, are scan shift hops inside
+the lane FIFOs and lane 4's port register, above the ECO's 8 ps repair
+threshold.
+
 Trial with planted cells
 ------------------------
 

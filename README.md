@@ -175,7 +175,9 @@ SPEF per corner, netlist and SDC of a level, with a manifest, in
 `make kit-eco-test` (planted faults of the derived kit and of the ECO
 check), `make stall-rate` and `make long-frame` (bank stalls and lane drops
 at full load, outside CI), `make grid-drop` and `make grid-ir` (the top's
-grid drop by layer and by OpenROAD's solver), `make model-test` and
+grid drop by layer and by OpenROAD's solver), `make grid-ir-faults`
+(planted faults of the top's drop judge), `make kit-paths LEVEL=...` (named
+worst paths of an ECO layout on the updated kit), `make model-test` and
 `make picture LEVEL=... STAGE=... [DETAIL="x0 y0 x1 y1"]`.
 
 ## Layout
