@@ -60,3 +60,11 @@ grid-ir-check:
 # Plant faults in copies of the judge's inputs and expect each to fail
 grid-ir-faults:
 	BUILD=$(BUILD) GRID_CHECK_OUT=$(GRID_CHECK_OUT) GRID_LIMITS=$(GRID_LIMITS) bash tests/grid/planted_faults.sh
+
+# Picture of both rails' drop from the check above (doc/images is written by
+# this target: VDD above, VSS below, slices drawn at their load point's drop)
+IR_MAP ?= doc/images/qhe_engine_ir.png
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py --def $(BUILD)/qhe_engine/7_final.def --vdd $(GRID_CHECK_OUT)/VDD.voltage.csv \
+	  --vss $(GRID_CHECK_OUT)/VSS.voltage.csv --out $(IR_MAP)

@@ -125,6 +125,32 @@ the fe_clk leaves that run more than 15 ps ahead of the lane registers by a
 buffer each (164 leaves), which brings them within 16.6 ps at the slow corner
 and 13.0 ps at the fast one.
 
+Own check at the slices' own power
+----------------------------------
+
+The sign-off command takes a slice's power at the top from the slice's own
+run, and the slice's power check does not end on the locked SRAM power of
+0.0 mW (a tool row), so the top's sign-off drop now leaves the slices'
+current out. ``make grid-ir-check`` stands in: it solves both rails of the
+routed top in OpenROAD with every slice at the total power of its own check
+(``make power-ir LEVEL=qhe_slice``: 41.13 mW, vectorless at TT, above the
+roughly 30 mW expected) and the top's cells at 8.08 mW, and judges the drop
+against the locked 2.0%. On the routed top of run engine-8 (the layout that
+the later commits rebuild unchanged): VDD 5.83 mV (0.83%), VSS 5.90 mV
+(0.84%), PASS. ``make grid-ir-faults`` plants six faults in the judge's
+inputs (a limit of 0.05%, no limit, no VSS row, an unparsed row, a drop of
+3.5%, no summary) and each fails. ``make ir-map`` draws both rails
+(``doc/images/qhe_engine_ir.png``, written by that target): VDD above, VSS
+below, each top cell at its own drop and each slice over its outline at the
+drop of its one load point, on one scale from 0 to 5.90 mV.
+
+.. image:: ../doc/images/qhe_engine_ir.png
+
+The slices in the middle columns drop most on VDD, and those of the east
+column and the south-west on VSS; the top's own cells stay under 2 mV. The
+figures rest on the typical-only SRAM views and a flat activity, so they are
+estimates.
+
 Not checked here: the DRC deck on the new M8 (about two thirds metal, at the
 kit's largest width) ran only in the whole sign-off run of the rebuilt top.
 The figures rest on the typical-only SRAM views and are estimates.
