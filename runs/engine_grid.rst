@@ -146,8 +146,9 @@ drop of its one load point, on one scale from 0 to 5.90 mV.
 
 .. image:: ../doc/images/qhe_engine_ir.png
 
-The slices in the middle columns drop most on VDD, and those of the east
-column and the south-west on VSS; the top's own cells stay under 2 mV. The
+On VDD the slices of the two middle columns drop most; on VSS those of the
+east column drop most and those of the second column least. The top's own
+cells stay at about 2 mV or less, most under 1 mV. The
 figures rest on the typical-only SRAM views and a flat activity, so they are
 estimates.
 
