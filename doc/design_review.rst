@@ -414,3 +414,14 @@ These are open and not yet answered by a change.
      - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
        repair threshold, so a small change of the layout may add hold
        buffers in the ECO.
+   * - The top's sign-off power and IR drop leave the slices' current out,
+       since the sign-off command takes a slice's power from the slice's
+       own run, whose power check does not end on the locked SRAM power of
+       0.0 mW.
+     - medium
+     - The own check ``make grid-ir-check`` stands in: every slice at the
+       41.13 mW of its own check and the top's cells at 8.08 mW give VDD
+       0.83% and VSS 0.84% on the routed top against 2.0%, with each slice
+       drawn as one load point on its M6 pins (Top grid run record). The
+       top's cell power of 8.08 mW comes from an earlier sign-off power run
+       and is an input of the check, not measured by it.
