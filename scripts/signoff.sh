@@ -4,9 +4,8 @@
 #
 # The layouts are built first, in order, since each needs the one before it
 # (the top the slice's views, each ECO its frozen layout, the top's ECO the
-# slice's). The four sign-off runs then go side by side, each in a lane of its
-# own with a pinned job count, beside a fifth lane with the hand-off views and
-# the own checks. A failed step does not stop the later ones; the steps that
+# slice's). The sign-off runs then go side by side, each with a pinned job
+# count, beside a lane with the hand-off views and the own checks. A failed step does not stop the later ones; the steps that
 # need its output fail in turn and are counted.
 
 set -uo pipefail
@@ -64,14 +63,25 @@ lane_signoff() {
   case " $record " in *" $level "*) flags=(--record) ;; esac
   step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs" "${flags[@]}"
 }
+# A top's run held up to 9 GB and a slice's 5 GB: with all four side by
+# side on 47 GB the kernel ended the top ECO's run, so the top's ECO run
+# starts once both slice runs have ended
 pids=()
-for level in $levels; do
-  if [ "$level" = qhe_engine ]; then jobs="$top_jobs"; else jobs="$slice_jobs"; fi
-  lane_signoff "$level" "$jobs" &
+if has_level qhe_engine; then
+  lane_signoff qhe_engine "$top_jobs" &
   pids+=($!)
-  lane_signoff "${level}_eco" "$jobs" &
-  pids+=($!)
-done
+fi
+(
+  if has_level qhe_slice; then
+    lane_signoff qhe_slice "$slice_jobs" &
+    lane_signoff qhe_slice_eco "$slice_jobs" &
+    wait
+  fi
+  if has_level qhe_engine; then
+    lane_signoff qhe_engine_eco "$top_jobs"
+  fi
+) &
+pids+=($!)
 
 # Hand-off views and own checks: scan shift, four-state reset, targets,
 # clocks, the slice's power and IR drop (which the sign-off command cannot
