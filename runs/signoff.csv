@@ -1,20 +1,21 @@
 name,figure,value
 qhe_engine,bench_events_per_cycle,8
+qhe_engine,bench_long_frame_words_clean,10000
 qhe_engine,bench_workload_end_ns,4656
 qhe_engine,bench_workload_start_ns,448
-qhe_engine,cell_area_um2,6219.59
+qhe_engine,cell_area_um2,5190.07
 qhe_engine,core_area_um2,292634
 qhe_engine,die_area_um2,296956
 qhe_engine,excepted_endpoints,2352
 qhe_engine,exceptions,14
-qhe_engine,hold_slack_ns,0.016093
+qhe_engine,hold_slack_ns,0.003496
 qhe_engine,max_delays_ns,1
 qhe_engine,period_ns,1
-qhe_engine,power_mw,431.343
-qhe_engine,setup_slack_ns,0.091643
+qhe_engine,power_mw,8.03111
+qhe_engine,setup_slack_ns,0.104791
 qhe_engine,synth_cells,19203
 qhe_engine,timed_endpoints,38304
-qhe_engine,wire_length_um,474371
+qhe_engine,wire_length_um,464770
 qhe_slice,bench_edge_update_cycles,525
 qhe_slice,bench_events_per_cycle,1
 qhe_slice,bench_scan_lanes,2
