@@ -238,6 +238,39 @@ router's and the sign-off deck's judged markers.
      - 27,666
      - 296,956 die
      - `Top sign-off <engine_signoff.rst>`_
+   * - slice-power-2
+     - slice
+     - sign-off (power, ir), tried again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 48,513
+     - 27,434 die
+     - `Clean sign-off <clean_signoff.rst>`_
+   * - clean-1
+     - both
+     - ``make signoff`` from a clean checkout
+     - 0 (+47.0 slice)
+     - 0
+     - +9.5 (FF, slice)
+     - 0
+     - 0 (slice deck)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
+   * - engine-9
+     - top
+     - sign-off, alone on the build of clean-1
+     - 0 (+104.8)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 27,666
+     - 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -1,0 +1,224 @@
+Sign-off from a clean checkout
+==============================
+
+Run clean-1: ``make signoff`` on a fresh clone of commit ``6c73209`` with an
+empty build folder, ``SIGNOFF_RECORD="qhe_engine qhe_engine_eco"`` (the top's
+figures had moved since run engine-7), 8 layout threads, on a machine of 15
+cores and 47 GB. It started at 10:38 and ended after 2 h 25 min with
+``27 passed, 2 failed``: every build step, every own check and both slice
+runs passed, and neither of the top's sign-off runs ended (below). The top's
+run was then repeated alone on the same build (run engine-9).
+
+The layouts it built are the same bytes as those of the earlier runs
+slice-5, engine-8, slice-eco-2 and engine-eco-2: the SHA-256 of both levels'
+final DEF and GDS and of the slice ECO's DEF match the work tree's build.
+
+Before it, run slice-power-2 tried the slice's tool rows again
+(``--only power,ir`` on the layout of run slice-5, sign-off command 1.6d):
+both stopped with the same error, so both rows stay::
+
+   OPEN  power        0 of 1 items passed, 669 s
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed, 669 s
+
+Build steps
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - slice to GDS (synthesis to fill and stream)
+     - PASS
+     - 2 min 46 s
+   * - slice views for the top, one session a corner
+     - PASS
+     - 25 s
+   * - top to GDS
+     - PASS
+     - 5 min 58 s
+   * - updated kit
+     - PASS
+     - 2 min 7 s
+   * - slice ECO on the updated kit
+     - PASS
+     - 1 min 58 s
+   * - top ECO on the updated kit
+     - PASS
+     - 3 min 55 s
+
+Own checks
+----------
+
+Every one passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice
+     - Top
+   * - hand-off views, frozen and ECO
+     - PASS, PASS
+     - PASS, PASS
+   * - scan shift through every chain (``make scan-flush``)
+     - 8 chains
+     - 72 chains
+   * - four-state reset, RTL and netlist (``make xprop``)
+     - PASS, PASS
+     - PASS, PASS
+   * - floorplan and layout targets (``make targets``)
+     - 20 of 20
+     - 26 of 26
+   * - clock-pin slew and port-register skew (``make clock-checks``)
+     - 14 of 14
+     - 20 of 20
+   * - power and IR drop (``make power-ir``)
+     - 41.13 mW; VDD 0.438%, VSS 0.420% (limit 1.0%)
+     -
+   * - drop at the slices' own power (``make grid-ir-check``)
+     -
+     - VDD 0.83%, VSS 0.84% (limit 2.0%)
+   * - flat timing with the slices' netlists and parasitics
+       (``make flat-timing``)
+     -
+     - PASS: setup +43.1 ps at SS (inside a slice), hold +8.2 ps at FF
+   * - ECO targets (``make kit-eco-check``)
+     - 10 of 10, changed share 0
+     - 8 of 8, changed share 0
+
+Slice sign-off runs
+-------------------
+
+Both on 2 jobs, beside the other runs. The slice, ``signoff/qhe_slice.toml``
+(2 h 7 min)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 61 of the die's 304 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  power        0 of 1 items passed
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN qhe_slice (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The kit update ECO of the slice, ``signoff/qhe_slice_eco.toml`` (2 h 7 min)::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN qhe_slice_eco (not signed off): 27 passed; open: power, ir; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup +47.0 ps at SS and hold +9.5 ps at FF on the installed kit; +40.3 and
++11.1 ps on the updated kit. Both match their records within 2% (the record
+check passes). Power and IR drop are the tool rows of ``signoff/pending``: the
+sign-off command stops on the locked SRAM power of 0.0 mW. The lock check
+reads N/A in a clone with no lock folder beside it; ``signoff lock`` in the
+work tree passes (0 of 2 locked files missing or changed).
+
+The top's runs
+--------------
+
+Both ran on 6 jobs beside the slice runs. The top ECO's run was ended by the
+kernel's out-of-memory handler 29 minutes in: its own process held 11.2 GB,
+the frozen top's up to 14 GB and each slice run's about 5 GB, with sessions
+of up to 6 GB beside them. Since then ``make signoff`` starts the top ECO's
+run only once both slice runs have ended. A second start of the top ECO's
+run beside the others was stopped by hand after 53 minutes. The frozen top's run reached its
+DRC deck after 82 minutes, where each of the 601 windows took about
+165 s on 6 jobs, about 4.6 hours in all, so it was stopped by hand and
+repeated alone on 14 jobs (run engine-9, below).
+
+Run engine-9: the top alone
+---------------------------
+
+``signoff run signoff/qhe_engine.toml -j 14 --record`` in the same clone
+and build, with nothing else running but the top ECO's timing and layout
+groups on 3 jobs (below); 2 h 34 min, 2 h 13 min of it before the DRC
+deck's last window::
+
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  bench        16 of 16 items passed, 800 s
+   PASS  gatesim      24 of 24 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 2412 s
+   PASS  power        4 of 4 items passed, 3826 s
+           note: the power of qhe_slice is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  lvs          7 of 7 items passed, 5245 s
+   PASS  slack        36 of 36 items passed, 6710 s
+   PASS  ir           2 of 2 items passed, 7462 s
+   PASS  drc          3 of 3 items passed, 7996 s
+           note: the deck ran on 601 of the die's 3003 windows; --seed draws others
+           note: 552055 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  clocks       16 of 16 items passed, 8513 s
+   PASS  routing      6 of 6 items passed, 9191 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail qhe_slice: build/signoff/qhe_slice/report.json says OPEN [open: listed at the block's level]
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN qhe_engine (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - setup slack at SS, hold slack at FF (func)
+     - 0
+     - +104.8 ps, +3.5 ps
+   * - hold slack at SS, setup slack at FF (func)
+     - 0
+     - +17.0 ps, +291.6 ps
+   * - clock-pin slew at typical, port-register skew
+     - 60 ps, 30 ps
+     - 50.9 ps, 19.8 ps
+   * - clock skew and latency at SS (the top's own registers)
+     -
+     - 37.4 ps, 439.6 ps
+   * - static IR drop (the top's cells alone)
+     - 2.0%
+     - 0.67% (4.72 mV)
+   * - power (the top's cells alone, workload)
+     -
+     - 8.03 mW
+   * - cells, cell area, wire length
+     -
+     - 27,666, 5,190 um2, 464,770 um
+   * - DRC markers judged, router violations
+     - 0
+     - 0, 0
+   * - lines, branches covered; mutants caught (all, control)
+     - 90%, 90%; 85%, 70%
+     - 99.4%, 96.8%; 96.7%, 95%
+
+The DRC deck passed on the rebuilt grid (M8 about two thirds metal at the
+kit's largest width). Its 601 windows took about 1.8 minutes each on 14 jobs.
+The level check is open only because the slice's own run is open on its
+tool rows. The power and IR drop figures leave the slices out: the sign-off
+command takes a slice's power from the slice's run, whose power check does
+not end, so the own check ``make grid-ir-check`` of run clean-1 stands in
+(VDD 0.83%, VSS 0.84% with every slice at 41.13 mW). The hold margin at FF
+is 3.5 ps here against 6.9 ps in the flow's final report; flat timing (run
+clean-1) reads +8.2 ps at FF.
+
+Run engine-eco-3: the top ECO's timing and layout groups
+--------------------------------------------------------
+
+``signoff run signoff/qhe_engine_eco.toml --only timing,layout -j 3
+--record`` on the same build, on the updated kit, beside run engine-9::
+
+   PASS  placement    4 of 4 items passed, 902 s
+   PASS  grid         7 of 7 items passed, 4027 s
+   PASS  macros       7 of 7 items passed, 5082 s
+   PASS  power        4 of 4 items passed, 5092 s
+   PASS  slack        36 of 36 items passed, 5479 s
+   PASS  corners      17 of 17 items passed, 5480 s
+   ERROR ir           1 of 2 items passed, 6249 s
+           error drop/VDD: power.sources: ['M9', 16.056, 12.0] lies on no wire of VDD
+
+The ECO configuration still held the power sources of the grid before its
+rebuild; it now takes the frozen configuration's, generated from the same
+final DEF (the ECO layout is the frozen one, byte for byte).

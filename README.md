@@ -12,14 +12,15 @@ edges to the equal-count points of the frame's 256-bin histogram.
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
 The design is not signed off. Both levels are routed to GDS at full size,
-before and after the late kit update. The slice passes every check of its
-whole sign-off run but power and IR drop (run slice-5), which the sign-off
-command cannot judge: it refuses the locked limits' SRAM power of 0.0 mW
-(the SRAM Liberty views carry that power already), so both stand in
-`signoff/pending` as tool rows and the project's own check `make power-ir`
-stands in for them (41.1 mW, 0.44% drop, an estimate). The top's whole run
-is run engine-8: every check that ended passed, among them the bench, gate-level simulation, equivalence, mutants and LVS, but the run was stopped with its DRC deck on about 100 of 601 windows, two hours short of its end, so the top has no verdict. Release 1.0 is not made, since the release bars allow no open
-item.
+before and after the late kit update, and `make signoff` has run from a
+clean checkout (run clean-1, commit `6c73209`; records in `runs/`). The
+slice and its ECO give SIGNOFF OPEN: every check passes but power and IR
+drop, which the sign-off command cannot judge, since it refuses the locked
+limits' SRAM power of 0.0 mW (the SRAM Liberty views carry that power
+already). Both stand in `signoff/pending` as tool rows, and the project's
+own check `make power-ir` stands in for them (41.1 mW, 0.44% drop, an
+estimate). The top gives SIGNOFF OPEN in its whole run on the same build (run engine-9): all 27 of its other checks pass, DRC and LVS included, and its level check is open because the slice's run is. The top's ECO on the updated kit has not had a whole run. Release 1.0 is not made, since the release bars allow
+no open item.
 
 The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
 for the bank queues' credit bound (a review finding: two of eight queue
@@ -28,17 +29,19 @@ that RTL.
 
 ## Targets and results
 
-Slice figures come from run slice-5 (commit `40ff644`), top figures from
-run engine-8 (commit `c1de085`), both on the layouts that the later commits
-rebuild unchanged, unless the row says otherwise. Timing, power and IR drop
+Slice figures come from run clean-1 (`make signoff` from a clean checkout
+of commit `6c73209`), top figures from run engine-9 (the top's whole
+sign-off run, alone, on the build of clean-1), unless the row says
+otherwise. That build is the same bytes as the layouts of runs slice-5 and
+engine-8, and the later commits change no input of it. Timing, power and IR drop
 rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +101.4 ps (flow's final report); sign-off's slack check passes 36 of 36 | slice-5, engine-8 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | +6.9 ps (flow's final report); sign-off's slack check passes | slice-5, engine-8 |
-| Flat timing across the hierarchy (own check) | no negative slack | | pass | `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,211 synthesized, 27,666 routed (247 spares) | slice-5, engine-8 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | clean-1, engine-9 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | clean-1, engine-9 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | clean-1, `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | clean-1, engine-9 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
 | Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
@@ -47,10 +50,10 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
 | SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | not read by sign-off yet; 53.5 ps | slice-5, engine-8, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | not read by sign-off yet (sign-off); 18.8 ps at SS (own, fe_clk) | slice-5, engine-8, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.62% VDD and VSS (OpenROAD's solver, `make grid-ir`); sign-off 1.07% VDD, 1.08% VSS at the slices' earlier 52.9 mW (run engine-grid) | `make power-ir`, engine-8 |
-| Power | | 41.1 mW (own check, vectorless, TT) | sign-off's power check passes (engine-8) | `make power-ir`, engine-8 |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | clean-1, engine-9, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | clean-1, engine-9, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.83% VDD, 0.84% VSS with every slice at its own check's 41.1 mW (own check, `make grid-ir-check`); sign-off 0.67%, which leaves the slices' current out | clean-1, engine-9 |
+| Power | | 41.1 mW (own check, vectorless, TT) | 8.03 mW for the top's own cells (sign-off, slices not counted); about 337 mW with the slices at their own check's figure | clean-1, engine-9 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
@@ -58,14 +61,14 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
 | Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
 | Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% (engine bench run of `4538e65`; engine-8 passes coverage) | slice-5, engine-8 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | slice-5, engine-8 |
-| DRC, router violations | none | 0, 0 | deck not run to its end (stopped at about 100 of 601 windows); 0 router | slice-5, engine-8 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | clean-1, engine-9 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | clean-1, engine-9 |
+| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | clean-1, engine-9 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL (power, ir: tool rows) | no verdict: run engine-8 stopped before its DRC ended; every ended check passed | slice-5, engine-8 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN (power, ir: tool rows), setup +40.3 ps, hold +11.1 ps | not run whole (logic and timing passed on the layout before this rebuild) | slice-eco-2 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 26 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 27 passed (open: levels, since the slice's run is open) | clean-1, engine-9 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: slack, corners, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
 
 ## What is closed and what is open
 
@@ -86,26 +89,36 @@ taken by a scripted ECO on each level's frozen routed layout
 capacitance leaves setup and hold met, so the ECO changes no instance.
 Hand-off views of both levels before and after the ECO build from
 `make handoff STATE=frozen|eco`. The project's own checks run from
-`make signoff`; each was seen to fail on planted faults.
+`make signoff`; each was seen to fail on planted faults, and all passed in
+run clean-1. The top's whole sign-off run passes every check but its level
+check (run engine-9), among them DRC on the rebuilt grid and LVS.
 
 Open:
 
 - Power and IR drop of the slice and of its ECO (tool rows in
-  `signoff/pending`): the sign-off command refuses the locked SRAM power of
-  0.0 mW. The own check stands in, with a flat activity of 0.1 toggles a
-  cycle (no workload activity), so its 41.1 mW reads above the roughly
-  30 mW expected.
-- The top's DRC on the rebuilt layout: the deck, about two hours at 12
-  jobs with the new M8 and M9 grid, was stopped before its end, so the new
-  grid (M8 about two thirds metal, at the kit's largest width) has no DRC
-  verdict, and the top has no sign-off verdict.
-- The top's ECO has not had a whole sign-off run on the updated kit; its
-  logic and timing groups passed on the layout before this rebuild
-  (engine-eco-1), and the rebuilt ECO layout is the same DEF as the frozen
-  one.
-- `make signoff` has not been run in one call from a clean checkout (about
-  four hours with the ECOs); each of its steps was run on its own on the
-  layouts above.
+  `signoff/pending`, tried again in run slice-power-2 with the same error):
+  the sign-off command refuses the locked SRAM power of 0.0 mW. The own
+  check stands in, with a flat activity of 0.1 toggles a cycle (no workload
+  activity), so its 41.1 mW reads above the roughly 30 mW expected.
+- The top's level check, open because the slice's run is open on those rows.
+  For the same reason the top's sign-off power (8.03 mW) and IR drop (0.67%)
+  leave the slices' current out; `make grid-ir-check` stands in with every
+  slice at its own check's power (VDD 0.83%, VSS 0.84% against 2.0%).
+- The top's ECO has not had a whole sign-off run on the updated kit. Its
+  timing and layout groups ran on their own (run engine-eco-3): placement,
+  grid, macros, power, slack (36 of 36) and corners pass; its IR check
+  stopped on power sources left from the grid before its rebuild, since
+  replaced by the frozen configuration's. The ECO's GDS is the frozen GDS
+  byte for byte, whose DRC and LVS pass in run engine-9.
+- `make signoff` from a clean checkout (run clean-1, 2 h 25 min) ended with
+  27 passed and 2 failed: every build step, own check and slice run passed,
+  but neither top run ended inside it. The top ECO's run was ended by the
+  kernel's out-of-memory handler with four runs side by side, and the frozen
+  top's run was stopped by hand, since its DRC would have taken about 4.6
+  hours on 6 jobs; it was repeated alone on the same build (engine-9, 2 h
+  34 min on 14 jobs). `make signoff` now starts the top ECO's run once the
+  slice runs have ended, and has not been run to its end in that form.
+- The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow).
 - Release 1.0 (`signoff run --release`) cannot pass while items are open.
 - CI took 27 minutes on 8 threads here (15 passed, 0 failed, on a fresh
   clone of `a613853` with an empty HOME), against the aim of 20; its three
