@@ -218,6 +218,10 @@ Run engine-eco-3: the top ECO's timing and layout groups
    PASS  corners      17 of 17 items passed, 5480 s
    ERROR ir           1 of 2 items passed, 6249 s
            error drop/VDD: power.sources: ['M9', 16.056, 12.0] lies on no wire of VDD
+   PASS  exceptions   3 of 3 items passed, 7336 s
+   PASS  clocks       16 of 16 items passed, 7337 s
+   PASS  constrained  19 of 19 items passed, 7337 s
+   PASS  sdc          21 of 21 items passed, 7338 s
 
 The ECO configuration still held the power sources of the grid before its
 rebuild; it now takes the frozen configuration's, generated from the same

@@ -212,6 +212,12 @@ stage. The thinnest hold margins, 8.8 to 9.9 ps, are scan shift hops inside
 the lane FIFOs and lane 4's port register, above the ECO's 8 ps repair
 threshold.
 
+The top ECO's timing and layout groups ran again on the build of the
+clean sign-off run (run engine-eco-3, Clean sign-off run record): slack 36
+of 36 and corners 17 of 17 on the updated kit, grid, macros, power and
+placement pass, and the IR check stopped on power sources left from the grid
+before its rebuild (since replaced).
+
 Trial with planted cells
 ------------------------
 

@@ -68,7 +68,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 26 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 27 passed (open: levels, since the slice's run is open) | clean-1, engine-9 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: slack, corners, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: slack, corners, clocks, sdc, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
 
 ## What is closed and what is open
 
@@ -106,7 +106,8 @@ Open:
   slice at its own check's power (VDD 0.83%, VSS 0.84% against 2.0%).
 - The top's ECO has not had a whole sign-off run on the updated kit. Its
   timing and layout groups ran on their own (run engine-eco-3): placement,
-  grid, macros, power, slack (36 of 36) and corners pass; its IR check
+  grid, macros, power, slack (36 of 36), corners, clocks, sdc, constrained
+  and exceptions pass; its IR check
   stopped on power sources left from the grid before its rebuild, since
   replaced by the frozen configuration's. The ECO's GDS is the frozen GDS
   byte for byte, whose DRC and LVS pass in run engine-9.
@@ -160,9 +161,10 @@ It first builds each level to GDS (the slice first, since the top takes its
 views), derives the updated kit (`make kit-update`) and takes it by ECO on
 each level (`make kit-eco`). The four whole runs of the sign-off command
 (`signoff/qhe_slice.toml`, `signoff/qhe_engine.toml` and their `_eco`
-configurations on the updated kit) then go side by side, each in a lane of
-its own with a pinned job count (`SIGNOFF_TOP_JOBS`, 6 by default, and
-`SIGNOFF_SLICE_JOBS`, 2), beside a fifth lane with the hand-off views of both
+configurations on the updated kit) then go side by side with pinned job
+counts (`SIGNOFF_TOP_JOBS`, 6 by default, and `SIGNOFF_SLICE_JOBS`, 2); the
+top ECO's run starts once both slice runs have ended, since four at once
+overran 47 GB. Beside them runs a lane with the hand-off views of both
 states and the project's own checks on the final layouts: the scan shift
 through every chain (`make scan-flush`), the four-state reset check on RTL
 and netlist (`make xprop`), the floorplan and layout targets (`make
