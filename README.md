@@ -33,7 +33,7 @@ Slice figures come from run clean-1 (`make signoff` from a clean checkout
 of commit `6c73209`), top figures from run engine-9 (the top's whole
 sign-off run, alone, on the build of clean-1), unless the row says
 otherwise. That build is the same bytes as the layouts of runs slice-5 and
-engine-8, and the later commits change no input of it. Timing, power and IR drop
+engine-8, and the later commits change no input of its layouts. Timing, power and IR drop
 rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
