@@ -222,7 +222,12 @@ Run engine-eco-3: the top ECO's timing and layout groups
    PASS  clocks       16 of 16 items passed, 7337 s
    PASS  constrained  19 of 19 items passed, 7337 s
    PASS  sdc          21 of 21 items passed, 7338 s
+   PASS  routing      6 of 6 items passed, 8274 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL qhe_engine_eco (not signed off): 13 passed; failed: ir; not applicable: antenna, record; not run: ...
 
-The ECO configuration still held the power sources of the grid before its
+On the updated kit, sign-off reads setup +99.7 ps at SS and hold +2.4 ps at
+FF (+104.8 and +3.5 ps on the installed kit, run engine-9), and the top's
+cells draw 8.21 mW. The ECO configuration still held the power sources of the grid before its
 rebuild; it now takes the frozen configuration's, generated from the same
 final DEF (the ECO layout is the frozen one, byte for byte).

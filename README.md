@@ -68,7 +68,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 26 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 27 passed (open: levels, since the slice's run is open) | clean-1, engine-9 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: slack, corners, clocks, sdc, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: setup +99.7 ps, hold +2.4 ps; slack, corners, clocks, sdc, routing, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
 
 ## What is closed and what is open
 
@@ -119,7 +119,8 @@ Open:
   hours on 6 jobs; it was repeated alone on the same build (engine-9, 2 h
   34 min on 14 jobs). `make signoff` now starts the top ECO's run once the
   slice runs have ended, and has not been run to its end in that form.
-- The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow).
+- The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
+  and +2.4 ps on the updated kit (run engine-eco-3).
 - Release 1.0 (`signoff run --release`) cannot pass while items are open.
 - CI took 27 minutes on 8 threads here (15 passed, 0 failed, on a fresh
   clone of `a613853` with an empty HOME), against the aim of 20; its three
