@@ -413,7 +413,10 @@ These are open and not yet answered by a change.
      - low
      - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
        repair threshold, so a small change of the layout may add hold
-       buffers in the ECO.
+       buffers in the ECO. Sign-off reads +2.4 ps on the updated kit
+       (engine-eco-3) and +3.5 ps on the installed one (engine-9): the
+       ECO's threshold of 8 ps on its own timing does not cover the
+       difference to sign-off's.
    * - The top's sign-off power and IR drop leave the slices' current out,
        since the sign-off command takes a slice's power from the slice's
        own run, whose power check does not end on the locked SRAM power of

@@ -66,7 +66,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | clean-1, engine-9 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
-| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow) | +95.9 ps, +8.3 ps (flow) | `make kit-eco` |
+| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-1, engine-eco-3 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 26 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 27 passed (open: levels, since the slice's run is open) | clean-1, engine-9 |
 | Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: setup +99.7 ps, hold +2.4 ps; slack, corners, clocks, sdc, routing, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
 
