@@ -282,6 +282,17 @@ router's and the sign-off deck's judged markers.
      - 27,666
      - 296,956 die
      - `Clean sign-off <clean_signoff.rst>`_
+   * - engine-eco-4
+     - top
+     - kit update ECO, sign-off (ir)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27,666
+     - 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

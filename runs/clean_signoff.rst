@@ -230,4 +230,11 @@ On the updated kit, sign-off reads setup +99.7 ps at SS and hold +2.4 ps at
 FF (+104.8 and +3.5 ps on the installed kit, run engine-9), and the top's
 cells draw 8.21 mW. The ECO configuration still held the power sources of the grid before its
 rebuild; it now takes the frozen configuration's, generated from the same
-final DEF (the ECO layout is the frozen one, byte for byte).
+final DEF (the ECO layout is the frozen one, byte for byte). With those
+sources the IR check passes on its own (run engine-eco-4, ``--only ir``,
+commit ``9fa4dac``)::
+
+   PASS  ir           2 of 2 items passed, 2299 s
+           note: static, with ideal supplies: VDD at the 564 points of power.sources; VSS at the 480 points of power.sources
+
+It reads 0.69% (4.86 mV) for the top's cells alone, as in run engine-9.

@@ -68,7 +68,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-1, engine-eco-3 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 26 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 27 passed (open: levels, since the slice's run is open) | clean-1, engine-9 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: setup +99.7 ps, hold +2.4 ps; slack, corners, clocks, sdc, routing, grid, macros, power, placement pass, IR stopped on stale power sources (fixed since) | clean-1, engine-eco-3 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | not run whole; timing and layout groups: setup +99.7 ps, hold +2.4 ps; slack, corners, clocks, sdc, routing, grid, macros, power, placement pass, IR stopped on stale power sources, and passes with the fixed ones (0.69%, engine-eco-4) | clean-1, engine-eco-3, engine-eco-4 |
 
 ## What is closed and what is open
 
@@ -109,7 +109,8 @@ Open:
   grid, macros, power, slack (36 of 36), corners, clocks, sdc, constrained
   and exceptions pass; its IR check
   stopped on power sources left from the grid before its rebuild, since
-  replaced by the frozen configuration's. The ECO's GDS is the frozen GDS
+  replaced by the frozen configuration's, with which it passes on its own
+  (run engine-eco-4, 0.69% for the top's cells alone). The ECO's GDS is the frozen GDS
   byte for byte, whose DRC and LVS pass in run engine-9.
 - `make signoff` from a clean checkout (run clean-1, 2 h 25 min) ended with
   27 passed and 2 failed: every build step, own check and slice run passed,
