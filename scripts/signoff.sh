@@ -11,7 +11,8 @@
 set -uo pipefail
 
 make_command="${MAKE:-make}"
-top_jobs="${SIGNOFF_TOP_JOBS:-6}"
+top_jobs="${SIGNOFF_TOP_JOBS:-12}"
+top_eco_jobs="${SIGNOFF_TOP_ECO_JOBS:-14}"
 slice_jobs="${SIGNOFF_SLICE_JOBS:-2}"
 log_dir="${SIGNOFF_LOG_DIR:-build/signoff_logs}"
 levels="${SIGNOFF_LEVELS:-qhe_slice qhe_engine}"
@@ -63,22 +64,22 @@ lane_signoff() {
   case " $record " in *" $level "*) flags=(--record) ;; esac
   step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs" "${flags[@]}"
 }
-# A top's run held up to 9 GB and a slice's 5 GB: with all four side by
-# side on 47 GB the kernel ended the top ECO's run, so the top's ECO run
-# starts once both slice runs have ended
+# A top's run holds up to 35 GB at 14 jobs, most of it in the DRC windows,
+# and a slice's about 5 GB: two top runs side by side overran the 47 GB of
+# the machine, so the top's ECO run starts once the frozen top's run and both
+# slice runs have ended, and takes every core
 pids=()
-if has_level qhe_engine; then
-  lane_signoff qhe_engine "$top_jobs" &
-  pids+=($!)
-fi
 (
+  if has_level qhe_engine; then
+    lane_signoff qhe_engine "$top_jobs" &
+  fi
   if has_level qhe_slice; then
     lane_signoff qhe_slice "$slice_jobs" &
     lane_signoff qhe_slice_eco "$slice_jobs" &
-    wait
   fi
+  wait
   if has_level qhe_engine; then
-    lane_signoff qhe_engine_eco "$top_jobs"
+    lane_signoff qhe_engine_eco "$top_eco_jobs"
   fi
 ) &
 pids+=($!)

@@ -164,9 +164,9 @@ views), derives the updated kit (`make kit-update`) and takes it by ECO on
 each level (`make kit-eco`). The four whole runs of the sign-off command
 (`signoff/qhe_slice.toml`, `signoff/qhe_engine.toml` and their `_eco`
 configurations on the updated kit) then go side by side with pinned job
-counts (`SIGNOFF_TOP_JOBS`, 6 by default, and `SIGNOFF_SLICE_JOBS`, 2); the
-top ECO's run starts once both slice runs have ended, since four at once
-overran 47 GB. Beside them runs a lane with the hand-off views of both
+counts (`SIGNOFF_TOP_JOBS`, 12 by default, and `SIGNOFF_SLICE_JOBS`, 2); the
+top ECO's run starts on `SIGNOFF_TOP_ECO_JOBS` (14) once the other three
+have ended, since two top runs at once overran 47 GB. Beside them runs a lane with the hand-off views of both
 states and the project's own checks on the final layouts: the scan shift
 through every chain (`make scan-flush`), the four-state reset check on RTL
 and netlist (`make xprop`), the floorplan and layout targets (`make
