@@ -293,6 +293,17 @@ router's and the sign-off deck's judged markers.
      - 27,666
      - 296,956 die
      - `Clean sign-off <clean_signoff.rst>`_
+   * - slice-power-3
+     - slice
+     - sign-off (power, ir), tried again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 48,513
+     - 27,434 die
+     - `Clean sign-off <clean_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -238,3 +238,14 @@ commit ``9fa4dac``)::
            note: static, with ideal supplies: VDD at the 564 points of power.sources; VSS at the 480 points of power.sources
 
 It reads 0.69% (4.86 mV) for the top's cells alone, as in run engine-9.
+
+Run slice-power-3: the tool rows again
+--------------------------------------
+
+``signoff run signoff/qhe_slice.toml --only power,ir -j 4`` on the slice's
+layout of run clean-1, with the same sign-off command (1.6d) a session later.
+Both checks stop as before, so the tool rows stay::
+
+   OPEN  power        0 of 1 items passed, 401 s
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed, 401 s

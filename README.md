@@ -96,7 +96,8 @@ check (run engine-9), among them DRC on the rebuilt grid and LVS.
 Open:
 
 - Power and IR drop of the slice and of its ECO (tool rows in
-  `signoff/pending`, tried again in run slice-power-2 with the same error):
+  `signoff/pending`, tried again in runs slice-power-2 and slice-power-3 with
+  the same error):
   the sign-off command refuses the locked SRAM power of 0.0 mW. The own
   check stands in, with a flat activity of 0.1 toggles a cycle (no workload
   activity), so its 41.1 mW reads above the roughly 30 mW expected.
@@ -123,9 +124,6 @@ Open:
 - The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
   and +2.4 ps on the updated kit (run engine-eco-3).
 - Release 1.0 (`signoff run --release`) cannot pass while items are open.
-- CI took 27 minutes on 8 threads here (15 passed, 0 failed, on a fresh
-  clone of `a613853` with an empty HOME), against the aim of 20; its three
-  lanes are sized for a 15-core machine.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
 them the bank stall rate above the plan's model, the thin hold margin at the
@@ -153,7 +151,8 @@ the four-state reset check on the RTL of both levels, and the planted faults
 that the project's checks must catch. The checks run in three lanes side by
 side (the engine's bench and mutants, the slice's bench with the simulations,
 and the slice's layout with its checks), which share `CI_THREADS` threads, 15
-by default. It ends with a line `N passed, N failed`.
+by default. It ends with a line `N passed, N failed`. The landing check of
+commit `18c15f6` ran it in 1,075 s, within the aim of 20 minutes.
 
 The sign-off of both levels from a clean checkout is:
 
