@@ -4,16 +4,16 @@
 #
 # The layouts are built first, in order, since each needs the one before it
 # (the top the slice's views, each ECO its frozen layout, the top's ECO the
-# slice's). The sign-off runs then go side by side, each with a pinned job
-# count, beside a lane with the hand-off views and the own checks. A failed step does not stop the later ones; the steps that
-# need its output fail in turn and are counted.
+# slice's). The sign-off runs follow with pinned job counts, the slice's two
+# side by side and then the top's two, beside a lane with the hand-off views
+# and the own checks. A failed step does not stop the later ones; the steps
+# that need its output fail in turn and are counted.
 
 set -uo pipefail
 
 make_command="${MAKE:-make}"
-top_jobs="${SIGNOFF_TOP_JOBS:-12}"
-top_eco_jobs="${SIGNOFF_TOP_ECO_JOBS:-14}"
-slice_jobs="${SIGNOFF_SLICE_JOBS:-2}"
+top_jobs="${SIGNOFF_TOP_JOBS:-14}"
+slice_jobs="${SIGNOFF_SLICE_JOBS:-6}"
 log_dir="${SIGNOFF_LOG_DIR:-build/signoff_logs}"
 levels="${SIGNOFF_LEVELS:-qhe_slice qhe_engine}"
 # Configurations whose figures the run writes to runs/signoff.csv in place of
@@ -64,22 +64,20 @@ lane_signoff() {
   case " $record " in *" $level "*) flags=(--record) ;; esac
   step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs" "${flags[@]}"
 }
-# A top's run holds up to 35 GB at 14 jobs, most of it in the DRC windows,
-# and a slice's about 5 GB: two top runs side by side overran the 47 GB of
-# the machine, so the top's ECO run starts once the frozen top's run and both
-# slice runs have ended, and takes every core
+# A top's level check reads the slice's report when the top's run starts,
+# so the slice runs come first. A top's run held about 20 GB on 12 jobs and
+# a slice's 5 GB, and four runs side by side overran the 47 GB of the
+# machine, so the top's two runs follow one another on every core
 pids=()
 (
-  if has_level qhe_engine; then
-    lane_signoff qhe_engine "$top_jobs" &
-  fi
   if has_level qhe_slice; then
     lane_signoff qhe_slice "$slice_jobs" &
     lane_signoff qhe_slice_eco "$slice_jobs" &
+    wait
   fi
-  wait
   if has_level qhe_engine; then
-    lane_signoff qhe_engine_eco "$top_eco_jobs"
+    lane_signoff qhe_engine "$top_jobs"
+    lane_signoff qhe_engine_eco "$top_jobs"
   fi
 ) &
 pids+=($!)

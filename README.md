@@ -162,10 +162,11 @@ It first builds each level to GDS (the slice first, since the top takes its
 views), derives the updated kit (`make kit-update`) and takes it by ECO on
 each level (`make kit-eco`). The four whole runs of the sign-off command
 (`signoff/qhe_slice.toml`, `signoff/qhe_engine.toml` and their `_eco`
-configurations on the updated kit) then go side by side with pinned job
-counts (`SIGNOFF_TOP_JOBS`, 12 by default, and `SIGNOFF_SLICE_JOBS`, 2); the
-top ECO's run starts on `SIGNOFF_TOP_ECO_JOBS` (14) once the other three
-have ended, since two top runs at once overran 47 GB. Beside them runs a lane with the hand-off views of both
+configurations on the updated kit) then follow with pinned job counts: the
+two slice runs side by side (`SIGNOFF_SLICE_JOBS`, 6 each by default), then
+the two top runs one after the other (`SIGNOFF_TOP_JOBS`, 14). A top's level
+check reads the slice's report when the top's run starts, so the slices come
+first, and two top runs at once would overrun the machine's 47 GB. Beside them runs a lane with the hand-off views of both
 states and the project's own checks on the final layouts: the scan shift
 through every chain (`make scan-flush`), the four-state reset check on RTL
 and netlist (`make xprop`), the floorplan and layout targets (`make
