@@ -414,7 +414,8 @@ These are open and not yet answered by a change.
      - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
        repair threshold, so a small change of the layout may add hold
        buffers in the ECO. Sign-off reads +2.4 ps on the updated kit
-       (engine-eco-3) and +3.5 ps on the installed one (engine-9): the
+       (engine-eco-3, and again in the whole run of clean-2) and +3.5 ps on the
+       installed one (engine-9, clean-2): the
        ECO's threshold of 8 ps on its own timing does not cover the
        difference to sign-off's.
    * - The top's sign-off power and IR drop leave the slices' current out,

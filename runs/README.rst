@@ -304,6 +304,39 @@ router's and the sign-off deck's judged markers.
      - 48,513
      - 27,434 die
      - `Clean sign-off <clean_signoff.rst>`_
+   * - clean-2
+     - both
+     - ``make signoff`` from a clean checkout (frozen top failed its level check on the lane order)
+     - 0 (+47.0 slice, +104.8 top)
+     - 0
+     - +9.5 slice, +3.5 top (FF)
+     - 0
+     - 0 (61 and 601 windows)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
+   * - clean-2 (top ECO)
+     - top
+     - kit update ECO, whole sign-off run, updated kit
+     - 0 (+99.7)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 (601 windows)
+     - 27,666
+     - 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
+   * - release-slice-1
+     - slice
+     - sign-off with the release bars
+     - 0 (+47.0)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 48,513
+     - 27,434 die
+     - `Clean sign-off <clean_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

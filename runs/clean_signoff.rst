@@ -1,6 +1,136 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-2
+-----------
+
+``make signoff`` on a fresh clone of commit ``626be79`` beside the work
+tree, so that the lock check had the locked limits to compare, with an empty
+build folder, ``SIGNOFF_RECORD="qhe_engine_eco"`` (the top ECO's bench and
+size figures had no record yet) and 8 layout threads, on the same machine.
+It started at 16:20 and ended after 4 h 41 min with ``28 passed, 1 failed``. Every build
+step, every own check, both slice runs and the top ECO's run passed. The
+frozen top's run passed 29 checks and failed its level check, because it
+started beside the slice's run (below).
+
+The layouts are the same bytes as those of run clean-1: the SHA-256 of both
+levels' final DEF and GDS, of the slice ECO's DEF and of the top ECO's GDS
+match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - slice to GDS, its views, the top to GDS
+     - PASS
+     - 2 min 26 s, 19 s, 4 min 48 s
+   * - updated kit, slice ECO, top ECO
+     - PASS
+     - 1 min 46 s, 1 min 28 s, 2 min 38 s
+   * - own lane: hand-off views of both levels and states, scan shift
+       (8 and 72 chains), four-state reset (RTL and netlist, both levels),
+       targets (20 of 20, 26 of 26), clocks (14 of 14, 20 of 20), slice
+       power and IR (41.13 mW, VDD 0.438%, VSS 0.420%), flat timing
+       (setup +43.1 ps at SS, hold +8.2 ps at FF), top drop at the slices'
+       power (VDD 0.83%, VSS 0.84%), ECO targets (10 of 10, 8 of 8, changed
+       share 0)
+     - PASS
+     - 21 min 48 s
+   * - ``signoff/qhe_slice.toml``, 2 jobs
+     - SIGNOFF OPEN, 27 passed; open: power, ir (tool rows)
+     - 1 h 41 min
+   * - ``signoff/qhe_slice_eco.toml``, 2 jobs
+     - SIGNOFF OPEN, 28 passed; open: power, ir (tool rows)
+     - 1 h 40 min
+   * - ``signoff/qhe_engine.toml``, 12 jobs
+     - SIGNOFF FAIL, 29 passed; failed: levels
+     - 2 h 14 min
+   * - ``signoff/qhe_engine_eco.toml``, 14 jobs, after the other three
+     - SIGNOFF OPEN, 29 passed; open: levels (the slice's run is open)
+     - 2 h 14 min
+
+The frozen top's level check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail qhe_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL qhe_engine (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top's level check reads the slice's report as the top's run starts.
+The slice's run had started in the same second and emptied its folder, so
+there was no report to read. In run engine-9, on the same bytes with the
+slice's report of run clean-1 in place, the same check read OPEN. Since
+commit ``23700f3`` ``make signoff`` runs both slice runs first (6 jobs each)
+and then the two top runs one after the other (14 jobs each). That order
+has not been run to its end: from these times it takes about 5 hours.
+
+Every figure of the four runs equals its record in ``runs/signoff.csv``
+(the record checks pass) and the figures of runs clean-1 and engine-9: the
+slice setup +47.0 ps at SS and hold +9.5 ps at FF, the slice ECO +40.3 and
++11.1 ps on the updated kit, the top +104.8 and +3.5 ps, DRC 0 on 61 and 601
+windows, LVS passed. The lock check passed in every run (2 of 2 locked
+files equal).
+
+Memory peaked at 41.9 GB of 47 (at 16:52, the own lane's top drop check
+beside the frozen top's run and both slice runs). During the frozen top's
+DRC windows on 12 jobs the machine held 28 to 30 GB with both slice runs.
+
+The top ECO's whole run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole run of ``signoff/qhe_engine_eco.toml`` on the updated kit,
+alone on 14 jobs after the other three::
+
+   PASS  frozen       4 of 4 items passed, 339 s
+   PASS  bench        16 of 16 items passed, 650 s
+   PASS  mutants      2 of 2 items passed, 1985 s
+   PASS  lvs          7 of 7 items passed, 2960 s
+   PASS  slack        36 of 36 items passed, 4856 s
+   PASS  corners      17 of 17 items passed, 4857 s
+   PASS  clocks       16 of 16 items passed, 6319 s
+   PASS  drc          3 of 3 items passed, 6655 s
+   PASS  ir           2 of 2 items passed, 7492 s
+   PASS  routing      6 of 6 items passed, 7996 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail qhe_slice: build/signoff/qhe_slice/report.json says OPEN [open: listed at the block's level]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN qhe_engine_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (updated kit)
+     - Limit
+     - Result
+   * - setup slack at SS, hold slack at FF (func)
+     - 0
+     - +99.7 ps, +2.4 ps
+   * - clock-pin slew at typical, port-register skew
+     - 60 ps, 30 ps
+     - 52.7 ps, 20.8 ps
+   * - cells added, resized, removed, moved; nets rerouted
+     - changed share at most 10%
+     - 0, 0, 0, 0; 0
+   * - static IR drop (the top's cells alone), power
+     - 2.0%
+     - 0.69% (4.86 mV), 8.21 mW
+   * - DRC markers judged (601 windows), LVS
+     - 0
+     - 0, passed
+   * - lines, branches covered; mutants caught (all, control)
+     - 90%, 90%; 85%, 70%
+     - 99.4%, 96.8%; 96.7%, 95%
+
+Its level check is open for the same reason as the frozen top's in run
+engine-9: the slice's run is open on its tool rows. The hold margin at FF
+(+2.4 ps) is the thinnest of the four runs (a listed weakness). The run
+wrote its figures to ``runs/signoff.csv``, where the ECO's bench and size
+figures had no rows.
+
+Run clean-1
+-----------
+
 Run clean-1: ``make signoff`` on a fresh clone of commit ``6c73209`` with an
 empty build folder, ``SIGNOFF_RECORD="qhe_engine qhe_engine_eco"`` (the top's
 figures had moved since run engine-7), 8 layout threads, on a machine of 15
@@ -22,7 +152,7 @@ both stopped with the same error, so both rows stay::
    OPEN  ir           0 of 1 items passed, 669 s
 
 Build steps
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +180,7 @@ Build steps
      - 3 min 55 s
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every one passed:
 
@@ -90,7 +220,7 @@ Every one passed:
      - 8 of 8, changed share 0
 
 Slice sign-off runs
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Both on 2 jobs, beside the other runs. The slice, ``signoff/qhe_slice.toml``
 (2 h 7 min)::
@@ -121,7 +251,7 @@ reads N/A in a clone with no lock folder beside it; ``signoff lock`` in the
 work tree passes (0 of 2 locked files missing or changed).
 
 The top's runs
---------------
+~~~~~~~~~~~~~~
 
 Both ran on 6 jobs beside the slice runs. The top ECO's run was ended by the
 kernel's out-of-memory handler 29 minutes in: its own process held 11.2 GB,
@@ -249,3 +379,19 @@ Both checks stop as before, so the tool rows stay::
    OPEN  power        0 of 1 items passed, 401 s
            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
    OPEN  ir           0 of 1 items passed, 401 s
+
+Run release-slice-1: the release bars on the slice
+--------------------------------------------------
+
+``signoff run signoff/qhe_slice.toml --release -j 2`` in the work tree, whose
+slice layout is the same bytes as that of run clean-2 (the release bars run
+every check, so ``--only`` is refused).
+The two tool rows, open in an ordinary run, fail under the release bars::
+
+   ERROR power        0 of 1 items passed, 2940 s
+           error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed, 2940 s
+   SIGNOFF FAIL qhe_slice (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars were not run on the other three configurations: the top's
+runs follow the slice's level check, and the slice ECO carries the same rows.

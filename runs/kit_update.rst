@@ -219,6 +219,15 @@ updated kit, routing, grid, macros, power and
 placement pass, and the IR check stopped on power sources left from the grid
 before its rebuild (since replaced).
 
+Its first whole run came in the clean sign-off run clean-2 (Clean sign-off
+run record), alone on 14 jobs: SIGNOFF OPEN, 29 passed, open only on the
+level check, which follows the slice's tool rows. DRC passed on 601 windows
+with 0 judged markers, LVS passed, the frozen check found 0 cells added,
+resized, removed or moved and 0 nets routed again, setup +99.7 ps at SS,
+hold +2.4 ps at FF, and IR drop 0.69% (4.86 mV) for the top's cells alone.
+The slice ECO's whole run in the same run gave SIGNOFF OPEN, 28 passed, open
+on power and IR (tool rows), setup +40.3 ps and hold +11.1 ps, DRC 0.
+
 Trial with planted cells
 ------------------------
 

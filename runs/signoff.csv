@@ -16,9 +16,14 @@ qhe_engine,setup_slack_ns,0.104791
 qhe_engine,synth_cells,19203
 qhe_engine,timed_endpoints,38304
 qhe_engine,wire_length_um,464770
+qhe_engine_eco,bench_events_per_cycle,8
+qhe_engine_eco,bench_long_frame_words_clean,10000
+qhe_engine_eco,bench_workload_end_ns,4656
+qhe_engine_eco,bench_workload_start_ns,448
 qhe_engine_eco,cell_area_um2,5190.07
 qhe_engine_eco,core_area_um2,292634
 qhe_engine_eco,die_area_um2,296956
+qhe_engine_eco,eco_changed_share,0
 qhe_engine_eco,excepted_endpoints,2352
 qhe_engine_eco,exceptions,14
 qhe_engine_eco,hold_slack_ns,0.002352
@@ -26,6 +31,7 @@ qhe_engine_eco,max_delays_ns,1
 qhe_engine_eco,period_ns,1
 qhe_engine_eco,power_mw,8.20779
 qhe_engine_eco,setup_slack_ns,0.099726
+qhe_engine_eco,synth_cells,19203
 qhe_engine_eco,timed_endpoints,38304
 qhe_engine_eco,wire_length_um,464770
 qhe_slice,bench_edge_update_cycles,525
