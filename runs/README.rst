@@ -337,6 +337,28 @@ router's and the sign-off deck's judged markers.
      - 48,513
      - 27,434 die
      - `Clean sign-off <clean_signoff.rst>`_
+   * - clean-3
+     - both
+     - ``make signoff`` from a clean checkout, slices first (no failed step; every level open on the tool rows)
+     - 0 (+47.0 slice, +104.8 top)
+     - 0
+     - +9.5 slice, +3.5 top (FF)
+     - 0
+     - 0 (61 and 601 windows)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
+   * - clean-3 (ECOs)
+     - both
+     - kit update ECOs, sign-off runs, updated kit (the top's stopped before its routing check)
+     - 0 (+40.3 slice, +99.7 top)
+     - 0
+     - +11.1 slice, +2.4 top (FF)
+     - 0
+     - 0 (61 and 601 windows)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Clean sign-off <clean_signoff.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

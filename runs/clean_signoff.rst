@@ -1,6 +1,125 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-3
+-----------
+
+``make signoff`` on a fresh clone of commit ``32409e7`` beside the work
+tree (the lock check had the locked limits to compare; copying them in again
+changed no content), with an empty build folder, no ``SIGNOFF_RECORD`` (every
+figure compared with its record) and 8 layout threads, on the same machine of
+15 cores and 47 GB. It is the first run in the lane order of commit
+``23700f3``: both slice runs first, then the top's two one after the other.
+It started at 00:17:48. Every step that ended passed; the last, the top ECO's sign-off run, was stopped before its end (below), so the run's closing count was not printed.
+An earlier start of the same run at the same commit was stopped with the
+machine while the frozen top's run went on; nothing of it is used here.
+
+The layouts are the same bytes as those of runs clean-1 and clean-2 (same
+figures in every report). Their SHA-256, for the next run to compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - slice ``7_final.def`` (also the slice ECO's)
+     - ``13f3081591269c267123883e4c9795c96d01c4996c4040af6d71658ff0e78f0e``
+   * - slice ``7_final.gds`` (also the slice ECO's)
+     - ``aa4e522f1c76684eaa1d7d0f4470910164504d0a18e8ea9133c7f8e03091ace1``
+   * - top ``7_final.def`` (also the top ECO's)
+     - ``9996a95779c848019cf31ade31efad7b44d907870b2bac133c7b37811882370d``
+   * - top ``7_final.gds`` (also the top ECO's)
+     - ``04ae84bb04cff3f3c59c9fea22c5626cdf582000351b19097e387326a52bcac4``
+
+Neither ECO changes an instance, so each ECO's own DEF and GDS equal its
+frozen level's; only the merged GDS differs, since it takes the views of the
+updated kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - slice to GDS, its views, the top to GDS
+     - PASS
+     - 2 min 19 s, 18 s, 4 min 50 s
+   * - updated kit, slice ECO, top ECO
+     - PASS
+     - 1 min 18 s, 1 min 17 s, 2 min 53 s
+   * - own lane: hand-off views of both levels and states, scan shift
+       (8 and 72 chains), four-state reset (RTL and netlist, both levels),
+       targets (20 of 20, 26 of 26), clocks (14 of 14, 20 of 20), slice
+       power and IR (41.13 mW, VDD 0.438%, VSS 0.420%), flat timing
+       (setup +43.1 ps at SS, hold +8.2 ps at FF), top drop at the slices'
+       power (VDD 0.83%, VSS 0.84%), ECO targets (10 of 10, 8 of 8, changed
+       share 0)
+     - PASS
+     - 32 min 3 s
+   * - ``signoff/qhe_slice.toml``, 6 jobs
+     - SIGNOFF OPEN, 27 passed; open: power, ir (tool rows)
+     - 44 min 9 s
+   * - ``signoff/qhe_slice_eco.toml``, 6 jobs, beside it
+     - SIGNOFF OPEN, 28 passed; open: power, ir (tool rows)
+     - 43 min 33 s
+   * - ``signoff/qhe_engine.toml``, 14 jobs, after both slice runs
+     - SIGNOFF OPEN, 29 passed; open: levels (the slice's run is open)
+     - 2 h 21 min 42 s
+   * - ``signoff/qhe_engine_eco.toml``, 14 jobs, after the frozen top
+     - stopped before its routing check, every check it reached passed
+     - 2 h 29 min, not ended
+
+The frozen top's run started when both slice runs had ended, and its level
+check read the slice's report of this run. It passed 29 checks, the lock
+check among them, and its level check is open because the slice's run is
+open on its tool rows; no step failed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  bench        16 of 16 items passed, 1181 s
+   PASS  gatesim      24 of 24 items passed, 1364 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+   PASS  lvs          7 of 7 items passed, 2670 s
+   PASS  power        4 of 4 items passed, 4737 s
+   PASS  slack        36 of 36 items passed, 5677 s
+   PASS  drc          3 of 3 items passed, 6149 s
+           note: the deck ran on 601 of the die's 3003 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 7462 s
+   PASS  clocks       16 of 16 items passed, 7966 s
+   PASS  routing      6 of 6 items passed, 8477 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail qhe_slice: build/signoff/qhe_slice/report.json says OPEN [open: listed at the block's level]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN qhe_engine (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of runs clean-2 and engine-9 and their records:
+setup +104.8 ps at SS and hold +3.5 ps at FF (func), clock-pin slew 50.9 ps
+at typical, port-register skew 19.8 ps, 27,666 cells, die 296,956 um2, DRC 0
+on 601 windows and 0 router violations, LVS passed, IR drop 0.67% (4.72 mV,
+the top's cells alone) and 8.03 mW (the top's cells alone), lines and
+branches 99.4% and 96.8%, mutants 96.7% and 95%.
+
+The top ECO's run on the updated kit followed, alone on 14 jobs. It had
+passed every check it reached, all but its routing check and the level and
+record checks that close the run, when the run had to be stopped at 06:05,
+2 h 29 min in, with the machine's time; its verdict and the line
+``N passed, N failed`` of ``make signoff`` were not reached::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 350 s
+   PASS  bench        16 of 16 items passed, 757 s
+   PASS  mutants      2 of 2 items passed, 2084 s
+   PASS  lvs          7 of 7 items passed, 3542 s
+   PASS  slack        36 of 36 items passed, 6004 s
+   PASS  drc          3 of 3 items passed, 6328 s
+   PASS  clocks       16 of 16 items passed, 7259 s
+   PASS  ir           2 of 2 items passed, 7954 s
+
+On the same bytes run clean-2 ended this run with SIGNOFF OPEN, 29 passed
+(open: levels), and the figures it reached here equal that run's: setup
++99.7 ps at SS and hold +2.4 ps at FF, DRC 0 on 601 windows, LVS passed,
+IR drop 0.69% and 8.21 mW (the top's cells alone).
+
 Run clean-2
 -----------
 

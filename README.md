@@ -13,21 +13,20 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 The design is not signed off. Both levels are routed to GDS at full size,
 before and after the late kit update, and `make signoff` has run from a
-clean checkout (run clean-2, commit `626be79`, 4 h 41 min; records in
-`runs/`). The slice and its ECO give SIGNOFF OPEN: every check passes but
-power and IR drop, which the sign-off command cannot judge, since it refuses
-the locked limits' SRAM power of 0.0 mW (the SRAM Liberty views carry that
-power already). Both stand in `signoff/pending` as tool rows, and the
-project's own check `make power-ir` stands in for them (41.1 mW, 0.44% drop,
-an estimate). The top's ECO gives SIGNOFF OPEN on the updated kit, with all
-29 of its other checks passed, DRC and LVS included, and its level check
-open because the slice's run is. The frozen top passed its other 29 checks
-but failed its level check in run clean-2, since its run started beside the
-slice's and found no slice report to read; in run engine-9, on the same
-bytes, that check read OPEN. `make signoff` now runs the slices first
-(commit `23700f3`), and has not been run to its end in that order.
+clean checkout with no failed step (run clean-3, commit `32409e7`;
+records in `runs/`), though its last step, the top ECO's sign-off run, was
+stopped before its routing check with every check it reached passed (run
+clean-2 ended that run OPEN on the same bytes). The slice and its
+ECO give SIGNOFF OPEN: every check passes but power and IR drop, which the
+sign-off command cannot judge, since it refuses the locked limits' SRAM
+power of 0.0 mW (the SRAM Liberty views carry that power already). Both
+stand in `signoff/pending` as tool rows, and the project's own check
+`make power-ir` stands in for them (41.1 mW, 0.44% drop, an estimate). The
+top gives SIGNOFF OPEN before and after the kit update, with all 29 of its
+other checks passed, DRC and LVS included, and its level check open only
+because the slice's run is open on those rows.
 
-Release 1.0 is the design at commit `626be79` as run clean-2 built and
+Release 1.0 is the design at commit `32409e7` as run clean-3 built and
 judged it. It is not signed off: the release bars fail on the slice's two
 tool rows (run release-slice-1, SIGNOFF FAIL, 27 passed; failed: power,
 ir), and every level above the slice follows it.
@@ -39,18 +38,18 @@ that RTL.
 
 ## Targets and results
 
-Figures come from run clean-2 (`make signoff` from a clean checkout of
-commit `626be79`), unless the row says otherwise. Its layouts are the same
-bytes as those of runs clean-1 and engine-9, whose figures it repeats, and
+Figures come from run clean-3 (`make signoff` from a clean checkout of
+commit `32409e7`), unless the row says otherwise. Its layouts are the same
+bytes as those of runs clean-1, clean-2 and engine-9, whose figures it repeats, and
 the later commits change no input of its layouts. Timing, power and IR drop
 rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | clean-2 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | clean-2 |
-| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | clean-2, `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | clean-2 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | clean-3 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | clean-3 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | clean-3, `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | clean-3 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
 | Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
@@ -59,10 +58,10 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
 | SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | clean-2, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | clean-2, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.83% VDD, 0.84% VSS with every slice at its own check's 41.1 mW (own check, `make grid-ir-check`); sign-off 0.67%, which leaves the slices' current out | clean-2 |
-| Power | | 41.1 mW (own check, vectorless, TT) | 8.03 mW for the top's own cells (sign-off, slices not counted); about 337 mW with the slices at their own check's figure | clean-2 |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | clean-3, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | clean-3, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.83% VDD, 0.84% VSS with every slice at its own check's 41.1 mW (own check, `make grid-ir-check`); sign-off 0.67%, which leaves the slices' current out | clean-3 |
+| Power | | 41.1 mW (own check, vectorless, TT) | 8.03 mW for the top's own cells (sign-off, slices not counted); about 337 mW with the slices at their own check's figure | clean-3 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
@@ -70,14 +69,14 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
 | Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
 | Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | clean-2 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | clean-2 |
-| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | clean-2 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | clean-3 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | clean-3 |
+| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | clean-3 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
-| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-2 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows) | SIGNOFF FAIL, 29 passed (failed: levels, no slice report when the run started); SIGNOFF OPEN, 27 passed, on the same bytes in engine-9 (open: levels) | clean-2, engine-9 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | SIGNOFF OPEN, 29 passed (open: levels, since the slice's run is open), setup +99.7 ps, hold +2.4 ps, DRC 0, IR 0.69% (the top's cells alone) | clean-2 |
+| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-3 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 29 passed (open: levels, since the slice's run is open) | clean-3 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | SIGNOFF OPEN, 29 passed (open: levels, since the slice's run is open), setup +99.7 ps, hold +2.4 ps, DRC 0, IR 0.69% (the top's cells alone); in clean-3 the same figures, the run stopped before its routing check | clean-2, clean-3 |
 | Release bars (`--release`) | pass on every configuration | SIGNOFF FAIL, 27 passed (failed: power, ir, tool rows) | not run | release-slice-1 |
 
 ## What is closed and what is open
@@ -100,14 +99,14 @@ capacitance leaves setup and hold met, so the ECO changes no instance.
 Hand-off views of both levels before and after the ECO build from
 `make handoff STATE=frozen|eco`. The project's own checks run from
 `make signoff`; each was seen to fail on planted faults, and all passed in
-runs clean-1 and clean-2. The top's whole sign-off runs, frozen and after
-the ECO, pass every check but their level check (runs engine-9 and
-clean-2), among them DRC on the rebuilt grid and LVS.
+runs clean-1, clean-2 and clean-3. The top's whole sign-off runs, frozen
+and after the ECO, pass every check but their level check (runs engine-9,
+clean-2 and clean-3), among them DRC on the rebuilt grid and LVS.
 
 Open:
 
 - Power and IR drop of the slice and of its ECO (tool rows in
-  `signoff/pending`, tried again in runs slice-power-2 and slice-power-3 with
+  `signoff/pending`, tried again in runs slice-power-2, slice-power-3 and clean-3 with
   the same error):
   the sign-off command refuses the locked SRAM power of 0.0 mW. The own
   check stands in, with a flat activity of 0.1 toggles a cycle (no workload
@@ -117,15 +116,14 @@ Open:
   (8.03 mW, 8.21 mW on the updated kit) and IR drop (0.67%, 0.69%) leave
   the slices' current out; `make grid-ir-check` stands in with every slice
   at its own check's power (VDD 0.83%, VSS 0.84% against 2.0%).
-- `make signoff` from a clean checkout (run clean-2, 4 h 41 min) ended with
-  28 passed and 1 failed: the frozen top's run, which started beside the
-  slice's and failed its level check for want of the slice's report. Every
-  build step, own check, both slice runs and the top ECO's whole run passed
-  or were open only on the tool rows. Since commit `23700f3` the slices' runs
-  go first and the top's two follow one after the other, about 5 hours in
-  all; that order has not been run to its end.
+- `make signoff` from a clean checkout to its closing count: run clean-3
+  passed every step up to the top ECO's sign-off run, which was stopped
+  before its routing check (about 8 h in all in this lane order).
+- CI time: the latest landing check ran `make ci` in 1,281 s, above the
+  aim of 20 minutes (1,075 s at commit `18c15f6`); its lanes were not
+  rebalanced since.
 - The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
-  and +2.4 ps on the updated kit (run clean-2).
+  and +2.4 ps on the updated kit (runs clean-2 and clean-3).
 - Release 1.0 is not signed off, and its release bars fail on the slice's
   tool rows (run release-slice-1). The release bars were not run on the
   other configurations, each a whole run of its own.
@@ -157,7 +155,8 @@ that the project's checks must catch. The checks run in three lanes side by
 side (the engine's bench and mutants, the slice's bench with the simulations,
 and the slice's layout with its checks), which share `CI_THREADS` threads, 15
 by default. It ends with a line `N passed, N failed`. The landing check of
-commit `18c15f6` ran it in 1,075 s, within the aim of 20 minutes.
+commit `18c15f6` ran it in 1,075 s, within the aim of 20 minutes; the
+latest one ran it in 1,281 s, above that aim.
 
 The sign-off of both levels from a clean checkout is:
 
