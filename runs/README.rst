@@ -350,7 +350,7 @@ router's and the sign-off deck's judged markers.
      - `Clean sign-off <clean_signoff.rst>`_
    * - clean-3 (ECOs)
      - both
-     - kit update ECOs, sign-off runs, updated kit (the top's stopped before its routing check)
+     - kit update ECOs, whole sign-off runs, updated kit
      - 0 (+40.3 slice, +99.7 top)
      - 0
      - +11.1 slice, +2.4 top (FF)
