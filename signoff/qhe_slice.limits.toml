@@ -9,10 +9,8 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-# Each SRAM is taken at 2.5 mW. The SRAM Liberty already gives about 2.7 mW at 1.0 GHz
-# (1.345 pJ on each clock edge), so nothing is added to it.
-macro_mw = { fakeram_256x64 = 0.0, fakeram7_64x256 = 0.0 }
+# Power: each SRAM is taken at 2.5 mW. The SRAM Liberty already gives about 2.7 mW
+# at 1.0 GHz (1.345 pJ on each clock edge), so no power.macro_mw is added to it.
 
 [[timing.clock]]
 name = "core_clk"
