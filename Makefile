@@ -280,7 +280,7 @@ model-test:
 include $(sort $(wildcard mk/*.mk))
 
 # Sign-off of both levels from a clean checkout: layout, the sign-off command
-# and the project's own checks
+# and the project's own checks; RELEASE=1 judges every run by the release bars
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(if $(filter 1,$(RELEASE)),--release)

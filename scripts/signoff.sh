@@ -19,6 +19,19 @@ levels="${SIGNOFF_LEVELS:-qhe_slice qhe_engine}"
 # Configurations whose figures the run writes to runs/signoff.csv in place of
 # comparing them (after a change that moves them)
 record="${SIGNOFF_RECORD:-}"
+# --release judges every run by the release bars, where nothing may be open;
+# a release run compares every figure with its record and records none
+release=0
+for arg in "$@"; do
+  case "$arg" in
+    --release) release=1 ;;
+    *) echo "signoff: unknown option $arg" >&2; exit 2 ;;
+  esac
+done
+if [ "$release" = 1 ] && [ -n "$record" ]; then
+  echo "signoff: a release run records no figures; leave SIGNOFF_RECORD unset" >&2
+  exit 2
+fi
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
@@ -62,6 +75,9 @@ done
 lane_signoff() {
   local level="$1" jobs="$2" flags=()
   case " $record " in *" $level "*) flags=(--record) ;; esac
+  if [ "$release" = 1 ]; then
+    flags=(--release)
+  fi
   step "${level}_signoff" signoff run "signoff/$level.toml" -j "$jobs" "${flags[@]}"
 }
 # A top's level check reads the slice's report when the top's run starts,
@@ -83,11 +99,12 @@ pids=()
 pids+=($!)
 
 # Hand-off views and own checks: scan shift, four-state reset, targets,
-# clocks, the slice's power and IR drop (which the sign-off command cannot
-# judge on the SRAMs' power of 0.0 mW in the locked limits), flat timing of
+# clocks, the slice's power and IR drop at a flat activity (a cross-check of
+# the sign-off command's, which runs the bench's workload), flat timing of
 # the top with the slices' own netlists and parasitics, the top's IR drop
-# with the slices at their own check's power (which the sign-off command
-# leaves out for the same reason), and each ECO's targets
+# with every slice at the own check's power (a cross-check of the sign-off
+# command's, which takes each slice's power from its own run), and each
+# ECO's targets
 lane_own() {
   local level
   for level in $levels; do
@@ -130,7 +147,7 @@ done
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed: ${failures[*]}"
 fi
-echo "signoff: verdicts"
+echo "signoff: verdicts$([ "$release" = 1 ] && echo " under the release bars")"
 grep -H '^SIGNOFF' "$log_dir"/*_signoff.log | sed 's/^/    /' || true
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
