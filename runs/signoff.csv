@@ -45,6 +45,7 @@ qhe_slice,excepted_endpoints,0
 qhe_slice,exceptions,2
 qhe_slice,hold_slack_ns,0.009514
 qhe_slice,period_ns,1
+qhe_slice,power_mw,30.4723
 qhe_slice,setup_slack_ns,0.047033
 qhe_slice,synth_cells,42258
 qhe_slice,timed_endpoints,24658
@@ -61,6 +62,7 @@ qhe_slice_eco,excepted_endpoints,0
 qhe_slice_eco,exceptions,2
 qhe_slice_eco,hold_slack_ns,0.011067
 qhe_slice_eco,period_ns,1
+qhe_slice_eco,power_mw,30.5408
 qhe_slice_eco,setup_slack_ns,0.040339
 qhe_slice_eco,synth_cells,42258
 qhe_slice_eco,timed_endpoints,24658
