@@ -74,6 +74,9 @@ name = "qhe_slice"
 lef = "build/qhe_slice_eco/views/qhe_slice.lef"
 gds = "build/qhe_slice_eco/7_final.gds"
 lib = { slow = "build/qhe_slice_eco/views/qhe_slice_slow.lib", typical = "build/qhe_slice_eco/views/qhe_slice_typical.lib", fast = "build/qhe_slice_eco/views/qhe_slice_fast.lib" }
+# The slice's own sign-off run, whose verdict the level check reads and whose
+# power each slice counts with (ECO state; both states have the same GDS and RTL)
+report = "build/signoff/qhe_slice_eco/report.json"
 
 # Memories inside the slices, with the project's own behavioural models
 [[macro]]
