@@ -400,14 +400,18 @@ These are open and not yet answered by a change.
      - If the foundry takes BUFx*f as a family of its own, BUFx4f in SLVT
        would be banned too; the frozen layouts hold at most one such
        instance.
-   * - The slice's power and IR drop are judged by an own check with a flat
-       activity, since the sign-off command refuses the locked SRAM power
-       of 0.0 mW.
+   * - The slice's power and IR drop were judged only by an own check with
+       a flat activity while the slice's limits set each SRAM's added
+       power to 0.0 mW, a limit the sign-off command refuses by its rule
+       that a macro power lies above zero.
      - low
-     - ``make power-ir``: 41.1 mW at TT with 0.1 toggles a cycle on every
-       net, gated clocks counted as running, against about 30 mW expected
-       from the workload; VDD 0.44% and VSS 0.42% against 1.0%, fed along
-       every M6 strap.
+     - Closed by the corrected limits, which add nothing to the SRAMs'
+       Liberty power: sign-off judges both on the bench's workload (runs
+       slice-rec-1 and slice-eco-rec-1, Release 1.0 run record): 30.47 mW
+       at TT, each SRAM 2.82 to 2.97 mW, VDD 0.440% and VSS 0.421% against
+       1.0%. The own check ``make power-ir`` stays as a cross-check: 41.1 mW
+       with 0.1 toggles a cycle on every net and gated clocks counted as
+       running, the same drop within 0.01%.
    * - The top's hold margin at the fast corner on the updated kit is
        thin.
      - low

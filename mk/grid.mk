@@ -37,10 +37,10 @@ grid-ir: grid-sources
 	done | tee $(GRID_OUT)/ir.txt
 
 # Judge the routed top's drop against the locked limit, each slice at the
-# total power that its own check measured (make power-ir LEVEL=qhe_slice).
-# The sign-off command takes a slice's power from the slice's own run, whose
-# power check does not end on the locked SRAM power of 0.0 mW, so its drop at
-# the top leaves the slices' current out; this check stands in for it.
+# total power that its own check measured (make power-ir LEVEL=qhe_slice, a
+# flat activity) and drawn as one load on its M6 pins. A cross-check of the
+# sign-off command's drop, which takes each slice's power from the slice's
+# own sign-off run on the bench's workload.
 GRID_CHECK_OUT ?= $(BUILD)/qhe_engine/grid_check
 GRID_SLICE_POWER ?= $(BUILD)/qhe_slice/power_ir/power_ir.txt
 GRID_LIMITS ?= signoff/qhe_engine.limits.toml

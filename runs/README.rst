@@ -339,7 +339,7 @@ router's and the sign-off deck's judged markers.
      - `Clean sign-off <clean_signoff.rst>`_
    * - clean-3
      - both
-     - ``make signoff`` from a clean checkout, slices first (no failed step; every level open on the tool rows)
+     - ``make signoff`` from a clean checkout, slices first (no failed step; every level open on the slice's power and IR, stopped on the limits' SRAM power of 0.0 mW)
      - 0 (+47.0 slice, +104.8 top)
      - 0
      - +9.5 slice, +3.5 top (FF)

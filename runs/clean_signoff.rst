@@ -1,6 +1,12 @@
 Sign-off from a clean checkout
 ==============================
 
+In the runs below the slice's limits set each SRAM's added power
+(``power.macro_mw``) to 0.0 mW, which the sign-off command refuses by its
+rule that a macro power lies above zero: the limit was misstated. The slice's
+power and IR drop stood in ``signoff/pending`` until the limits were
+corrected (Release 1.0 run record).
+
 Run clean-3
 -----------
 
@@ -57,10 +63,10 @@ updated kit.
      - PASS
      - 32 min 3 s
    * - ``signoff/qhe_slice.toml``, 6 jobs
-     - SIGNOFF OPEN, 27 passed; open: power, ir (tool rows)
+     - SIGNOFF OPEN, 27 passed; open: power, ir (stopped on the limits' SRAM power of 0.0 mW)
      - 44 min 9 s
    * - ``signoff/qhe_slice_eco.toml``, 6 jobs, beside it
-     - SIGNOFF OPEN, 28 passed; open: power, ir (tool rows)
+     - SIGNOFF OPEN, 28 passed; open: power, ir (stopped on the limits' SRAM power of 0.0 mW)
      - 43 min 33 s
    * - ``signoff/qhe_engine.toml``, 14 jobs, after both slice runs
      - SIGNOFF OPEN, 29 passed; open: levels (the slice's run is open)
@@ -72,7 +78,7 @@ updated kit.
 The frozen top's run started when both slice runs had ended, and its level
 check read the slice's report of this run. It passed 29 checks, the lock
 check among them, and its level check is open because the slice's run is
-open on its tool rows; no step failed::
+open on its power and IR rows; no step failed::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  equiv        6 of 6 items passed, 131 s
@@ -165,10 +171,10 @@ match.
      - PASS
      - 21 min 48 s
    * - ``signoff/qhe_slice.toml``, 2 jobs
-     - SIGNOFF OPEN, 27 passed; open: power, ir (tool rows)
+     - SIGNOFF OPEN, 27 passed; open: power, ir (stopped on the limits' SRAM power of 0.0 mW)
      - 1 h 41 min
    * - ``signoff/qhe_slice_eco.toml``, 2 jobs
-     - SIGNOFF OPEN, 28 passed; open: power, ir (tool rows)
+     - SIGNOFF OPEN, 28 passed; open: power, ir (stopped on the limits' SRAM power of 0.0 mW)
      - 1 h 40 min
    * - ``signoff/qhe_engine.toml``, 12 jobs
      - SIGNOFF FAIL, 29 passed; failed: levels
@@ -249,7 +255,7 @@ alone on 14 jobs after the other three::
      - 99.4%, 96.8%; 96.7%, 95%
 
 Its level check is open for the same reason as the frozen top's in run
-engine-9: the slice's run is open on its tool rows. The hold margin at FF
+engine-9: the slice's run is open on its power and IR rows. The hold margin at FF
 (+2.4 ps) is the thinnest of the four runs (a listed weakness). The run
 wrote its figures to ``runs/signoff.csv``, where the ECO's bench and size
 figures had no rows.
@@ -269,7 +275,7 @@ The layouts it built are the same bytes as those of the earlier runs
 slice-5, engine-8, slice-eco-2 and engine-eco-2: the SHA-256 of both levels'
 final DEF and GDS and of the slice ECO's DEF match the work tree's build.
 
-Before it, run slice-power-2 tried the slice's tool rows again
+Before it, run slice-power-2 tried the slice's power and IR again
 (``--only power,ir`` on the layout of run slice-5, sign-off command 1.6d):
 both stopped with the same error, so both rows stay::
 
@@ -371,8 +377,9 @@ The kit update ECO of the slice, ``signoff/qhe_slice_eco.toml`` (2 h 7 min)::
 
 Setup +47.0 ps at SS and hold +9.5 ps at FF on the installed kit; +40.3 and
 +11.1 ps on the updated kit. Both match their records within 2% (the record
-check passes). Power and IR drop are the tool rows of ``signoff/pending``: the
-sign-off command stops on the locked SRAM power of 0.0 mW. The lock check
+check passes). Power and IR drop stood in ``signoff/pending``: the limits
+then set each SRAM's added power to 0.0 mW, which the sign-off command
+refuses by its rule that a macro power lies above zero. The lock check
 reads N/A in a clone with no lock folder beside it; ``signoff lock`` in the
 work tree passes (0 of 2 locked files missing or changed).
 
@@ -453,9 +460,9 @@ deck's last window::
 The DRC deck passed on the rebuilt grid (M8 about two thirds metal at the
 kit's largest width). Its 601 windows took about 1.8 minutes each on 14 jobs.
 The level check is open only because the slice's own run is open on its
-tool rows. The power and IR drop figures leave the slices out: the sign-off
-command takes a slice's power from the slice's run, whose power check does
-not end, so the own check ``make grid-ir-check`` of run clean-1 stands in
+power and IR rows. The power and IR drop figures leave the slices out: the
+sign-off command takes a slice's power from the slice's run, whose power
+check stopped on the limits' SRAM power of 0.0 mW, so the own check ``make grid-ir-check`` of run clean-1 stands in
 (VDD 0.83%, VSS 0.84% with every slice at 41.13 mW). The hold margin at FF
 is 3.5 ps here against 6.9 ps in the flow's final report; flat timing (run
 clean-1) reads +8.2 ps at FF.
@@ -495,12 +502,12 @@ commit ``9fa4dac``)::
 
 It reads 0.69% (4.86 mV) for the top's cells alone, as in run engine-9.
 
-Run slice-power-3: the tool rows again
---------------------------------------
+Run slice-power-3: the slice's power and IR again
+-------------------------------------------------
 
 ``signoff run signoff/qhe_slice.toml --only power,ir -j 4`` on the slice's
 layout of run clean-1, with the same sign-off command (1.6d) a session later.
-Both checks stop as before, so the tool rows stay::
+Both checks stop as before on the limits' SRAM power of 0.0 mW, so the rows stay::
 
    OPEN  power        0 of 1 items passed, 401 s
            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
@@ -512,7 +519,7 @@ Run release-slice-1: the release bars on the slice
 ``signoff run signoff/qhe_slice.toml --release -j 2`` in the work tree, whose
 slice layout is the same bytes as that of run clean-2 (the release bars run
 every check, so ``--only`` is refused).
-The two tool rows, open in an ordinary run, fail under the release bars::
+The two rows, open in an ordinary run, fail under the release bars::
 
    ERROR power        0 of 1 items passed, 2940 s
            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero

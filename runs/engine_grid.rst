@@ -129,9 +129,11 @@ Own check at the slices' own power
 ----------------------------------
 
 The sign-off command takes a slice's power at the top from the slice's own
-run, and the slice's power check does not end on the locked SRAM power of
-0.0 mW (a tool row), so the top's sign-off drop now leaves the slices'
-current out. ``make grid-ir-check`` stands in: it solves both rails of the
+run, and the slice's power check stopped on the limits' SRAM power of
+0.0 mW (a misstated limit, which the command refuses), so the top's sign-off
+drop then left the slices' current out. ``make grid-ir-check`` stood in
+(since the corrected limits it is a cross-check of the sign-off drop,
+Release 1.0 run record): it solves both rails of the
 routed top in OpenROAD with every slice at the total power of its own check
 (``make power-ir LEVEL=qhe_slice``: 41.13 mW, vectorless at TT, above the
 roughly 30 mW expected) and the top's cells at 8.08 mW, and judges the drop

@@ -152,8 +152,9 @@ beside other runs)::
 
 Setup at SS is +40.3 ps and hold at FF +11.1 ps on the updated kit (+47.0 and
 +9.5 ps on the installed one, run slice-5), and the changed share is 0. Power
-and IR drop stop on the locked SRAM power of 0.0 mW, as in run slice-5, and
-stand in the pending list as tool rows. The top's ECO was not run whole in
+and IR drop stop on the limits' SRAM power of 0.0 mW, which the command
+refuses, as in run slice-5, and stood in the pending list until the limits
+were corrected (Release 1.0 run record). The top's ECO was not run whole in
 this pass; its function, logic, timing and layout groups ran on their own
 (below).
 
@@ -221,12 +222,12 @@ before its rebuild (since replaced).
 
 Its first whole run came in the clean sign-off run clean-2 (Clean sign-off
 run record), alone on 14 jobs: SIGNOFF OPEN, 29 passed, open only on the
-level check, which follows the slice's tool rows. DRC passed on 601 windows
+level check, which follows the slice's power and IR rows. DRC passed on 601 windows
 with 0 judged markers, LVS passed, the frozen check found 0 cells added,
 resized, removed or moved and 0 nets routed again, setup +99.7 ps at SS,
 hold +2.4 ps at FF, and IR drop 0.69% (4.86 mV) for the top's cells alone.
 The slice ECO's whole run in the same run gave SIGNOFF OPEN, 28 passed, open
-on power and IR (tool rows), setup +40.3 ps and hold +11.1 ps, DRC 0.
+on power and IR (the limits' SRAM power of 0.0 mW), setup +40.3 ps and hold +11.1 ps, DRC 0.
 
 Trial with planted cells
 ------------------------

@@ -110,11 +110,11 @@ stamps. The whole sign-off took 51 minutes on 5 jobs, beside other runs::
            error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
    SIGNOFF FAIL qhe_slice (not signed off): 26 passed; failed: power, ir
 
-The locked limits now take each SRAM's power from its Liberty view alone
-(``macro_mw`` of 0.0), and the command refuses a macro power that is not
-above zero, so power and IR drop cannot be judged by it. Both stand in
-``signoff/pending`` as tool rows, and the own check ``make power-ir`` stands
-in for them. Every other check passes.
+The locked limits then set each SRAM's added power to 0.0 mW (``macro_mw``),
+meaning its Liberty power alone, and the command refuses a macro power that
+is not above zero by its own rule: the limit was misstated. Power and IR
+drop stood in ``signoff/pending``, with the own check ``make power-ir`` in
+their place, until the limits were corrected (Release 1.0 run record). Every other check passes.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,103 @@
+Release 1.0
+===========
+
+The corrected limits
+--------------------
+
+Until commit ``d10a213`` the slice's limits set each SRAM's ``power.macro_mw``
+to 0.0 mW, meaning that each SRAM counts with its Liberty power alone. The
+sign-off command adds ``macro_mw`` to an SRAM's Liberty power and, by its own
+documented rule, takes only a power above zero, so the power and IR checks of
+the slice (frozen and after the kit update) stopped on that limit in every
+run from slice-5 to clean-3. The limit was misstated, not the command at
+fault. The corrected limits set no ``macro_mw``: each SRAM counts with its
+Liberty power, which the specification's 2.5 mW an SRAM must not exceed in
+the count (Power and IR drop of the specification). With them copied in, the
+lock check passes and the pending list is empty.
+
+Runs slice-rec-1 and slice-eco-rec-1: the slice's power and IR drop
+--------------------------------------------------------------------
+
+The whole sign-off of ``signoff/qhe_slice.toml`` and
+``signoff/qhe_slice_eco.toml`` side by side, 7 jobs each, with ``--record``,
+at commit ``d10a213`` on the layouts that run clean-3 built (the same bytes:
+every input's content stamp was unchanged, so no stage ran again), from
+06:48:49 to 07:21 (about 33 minutes each)::
+
+   PASS  power        3 of 3 items passed, 1617 s
+   PASS  ir           2 of 2 items passed, 1909 s
+   SIGNOFF PASS qhe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  power        3 of 3 items passed, 1413 s
+   PASS  ir           2 of 2 items passed, 1722 s
+   SIGNOFF PASS qhe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that records. Every other figure
+equals run clean-3's; the run added ``power_mw`` of both configurations to
+``runs/signoff.csv``.
+
+Power is taken at TT on the bench's workload (``test=workload``, 28.3 us,
+100% of 187,010 pins annotated); IR drop is static with ideal supplies on the
+slice's 28 VDD and 28 VSS pin shapes on M6, against the locked 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice (slice-rec-1)
+     - slice ECO (slice-eco-rec-1)
+     - own check ``make power-ir`` (clean-3)
+   * - total power
+     - 30.47 mW
+     - 30.54 mW
+     - 41.13 mW
+   * - SRAMs (nine)
+     - 25.56 mW
+     - 25.57 mW
+     - 25.42 mW
+   * - registers
+     - 1.70 mW
+     - 1.71 mW
+     - 7.81 mW
+   * - other logic
+     - 1.39 mW
+     - 1.42 mW
+     - 4.23 mW
+   * - clock network
+     - 1.82 mW
+     - 1.84 mW
+     - 3.67 mW
+   * - lowest SRAM
+     - 2.823 mW (bank 3, set 1)
+     - 2.823 mW (bank 3, set 1)
+     -
+   * - highest SRAM
+     - 2.968 mW (edge table)
+     - 2.978 mW (edge table)
+     -
+   * - IR drop VDD
+     - 0.440% (3.08 mV at ``clkbuf_sram_3``)
+     - 0.440% (3.08 mV)
+     - 0.438% (3.07 mV)
+   * - IR drop VSS
+     - 0.421% (2.95 mV at ``clkbuf_sram_3``)
+     - 0.421% (2.95 mV)
+     - 0.420% (2.94 mV)
+
+Every SRAM counts at least 2.5 mW: the lowest, a histogram SRAM, 2.823 mW
+(2.695 mW internal, 0.129 mW leakage), and the highest, the edge table's,
+2.968 mW. Each SRAM's internal power is its Liberty energy of 1.345 pJ on
+every clock edge, and its clock runs in every cycle of the workload, so the
+nine differ only in their pins' switching.
+
+The own check applies a flat activity of 0.1 toggles a cycle to every net
+and takes every clock gate as open. The SRAMs' share is the same in both
+(25.4 and 25.6 mW), but the own check puts 7.81 mW into the registers,
+4.23 mW into other logic and 3.67 mW into the clock network, where the
+workload gives 1.70, 1.39 and 1.82 mW. In the workload most registers hold
+their value in most cycles (an event moves one bank's read-modify-write
+stage and its counters), and the gated clocks of the queue entries, totals
+and export path stand still while they are idle; the flat activity counts
+neither. The drop is nearly the same
+in both, since its worst point lies beside the SRAM clock buffer at the
+slice's north edge, where the SRAMs' current dominates.
