@@ -10,11 +10,15 @@ mkdir -p "$log_dir" "$signoff_dir"
 rm -f "$log_dir"/*.result
 
 # Split the cores between three lanes that run side by side. The engine's
-# mutants take longest, so its lane gets what the other two leave. Every
-# lane takes at least one core, so fewer than three oversubscribe.
+# mutants take longest: its bench's main process compiles as one C++ unit of
+# about 11 MB on one core (about 9 minutes), once for the bench and once for
+# the mutated design, so its lane leaves cores idle until the mutant runs
+# start, when the other two lanes have ended. Its lane therefore takes all
+# but one lane's share, which it fills only in its mutant runs. Every lane
+# takes at least one core.
 threads="${CI_THREADS:-15}"
 share=$((threads / 5 > 1 ? threads / 5 : 1))
-engine_threads=$((threads - 2 * share > 1 ? threads - 2 * share : 1))
+engine_threads=$((threads - share > 1 ? threads - share : 1))
 echo "ci: $threads threads: $engine_threads for the engine's bench, $share for each of the other two lanes"
 
 # Print a message whole, so that the lanes' lines do not mix
