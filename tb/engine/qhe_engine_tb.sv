@@ -1319,19 +1319,50 @@ module qhe_engine_tb;
     wait_quiet(6000, "core reset with records waiting");
   endtask
 
+  // The parts of the resets test run one after another, each in a process of
+  // its own, so that the simulator compiles each into a function of its own
+  int resets_part = -1;
+
   task automatic test_resets();
+    resets_part = 0;
+    wait (resets_part == 6);
+  endtask
+
+  initial begin
     summary_expect entry;
+    wait (resets_part == 0);
     push_frame_all(FRAME_WORDS, 100, 1'b1);
     push_markers_all(0);
     entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
     push_idle_all(GAP_CYCLES);
     reset_fe_in_traffic(1);
+    resets_part = 1;
+  end
+  initial begin
+    wait (resets_part == 1);
     reset_core_in_traffic(2, 1'b0);
+    resets_part = 2;
+  end
+  initial begin
+    wait (resets_part == 2);
     reset_core_in_traffic(3, 1'b1);
+    resets_part = 3;
+  end
+  initial begin
+    wait (resets_part == 3);
     sweep_fe_reset(10);
+    resets_part = 4;
+  end
+  initial begin
+    wait (resets_part == 4);
     sweep_core_reset(30);
+    resets_part = 5;
+  end
+  initial begin
+    wait (resets_part == 5);
     reset_core_in_export(60);
-  endtask
+    resets_part = 6;
+  end
 
   // Two events of one pixel in one word
   function automatic logic [47:0] pixel_pair(int pixel, int time0, int time1);
@@ -1628,6 +1659,94 @@ module qhe_engine_tb;
     $finish;
   end
 
+  // One process for each test, started by the main sequence after power-up
+  bit test_started = 1'b0;
+  bit test_ended = 1'b0;
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload(4);
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "dp_stall") begin
+      test_dp_stall();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "fe_fast") begin
+      test_fe_fast();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "overflow") begin
+      test_overflow();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "missing_marker") begin
+      test_missing_marker();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "random_start") begin
+      test_random_start();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "pressure") begin
+      test_pressure();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "frozen") begin
+      test_frozen();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "merge_release") begin
+      test_merge_release();
+      test_ended = 1'b1;
+    end
+  end
+  initial begin
+    wait (test_started);
+    if (test_name == "long_frame") begin
+      test_long_frame();
+      test_ended = 1'b1;
+    end
+  end
+
   // Main sequence
   initial begin
     real period;
@@ -1675,21 +1794,14 @@ module qhe_engine_tb;
     join_none
 
     power_up(test_name == "random_start");
-    case (test_name)
-      "workload": test_workload(4);
-      "dp_stall": test_dp_stall();
-      "fe_fast": test_fe_fast();
-      "overflow": test_overflow();
-      "config": test_config();
-      "missing_marker": test_missing_marker();
-      "resets": test_resets();
-      "random_start": test_random_start();
-      "pressure": test_pressure();
-      "frozen": test_frozen();
-      "merge_release": test_merge_release();
-      "long_frame": test_long_frame();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Each test runs in a process of its own (below), so that the simulator
+    // compiles each into a function of its own rather than one for all tests
+    if (!(test_name inside {"workload", "dp_stall", "fe_fast", "overflow", "config", "missing_marker", "resets", "random_start", "pressure", "frozen", "merge_release", "long_frame"}))
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      test_started = 1'b1;
+      wait (test_ended);
+    end
     if (!measure_drops) check_drops();
     $display("%0t test %s: %0d records, %0d summaries, %0d errors", $time, test_name, records_seen, summaries_seen,
              error_count);
