@@ -9,17 +9,18 @@ signoff_dir="$log_dir/signoff"
 mkdir -p "$log_dir" "$signoff_dir"
 rm -f "$log_dir"/*.result
 
-# Split the cores between three lanes that run side by side. The engine's
-# mutants take longest: its bench's main process compiles as one C++ unit of
-# about 11 MB on one core (about 9 minutes), once for the bench and once for
-# the mutated design, so its lane leaves cores idle until the mutant runs
-# start, when the other two lanes have ended. Its lane therefore takes all
-# but one lane's share, which it fills only in its mutant runs. Every lane
-# takes at least one core.
+# Split the cores between three lanes that run side by side, each bounded by
+# one chain of steps: the engine's mutant chain (the mutated design's build,
+# then runs that a few long mutants bound), the slice's bench and mutant runs
+# after the reference model and the four-state checks, and the slice's layout
+# with its checks. The slice's mutant runs gain most from more jobs, so the
+# simulation lane takes two shares, the layout lane one, and the engine's lane
+# the rest. Every lane takes at least one core.
 threads="${CI_THREADS:-15}"
 share=$((threads / 5 > 1 ? threads / 5 : 1))
-engine_threads=$((threads - share > 1 ? threads - share : 1))
-echo "ci: $threads threads: $engine_threads for the engine's bench, $share for each of the other two lanes"
+simulation_threads=$((2 * share))
+engine_threads=$((threads - 3 * share > 1 ? threads - 3 * share : 1))
+echo "ci: $threads threads: $engine_threads for the engine's bench, $simulation_threads for the slice's bench, $share for the layout"
 
 # Print a message whole, so that the lanes' lines do not mix
 report() {
@@ -73,7 +74,7 @@ engine_lane() {
 
 # Reference model, unknowns after reset, then the slice's bench
 simulation_lane() {
-  lane_threads "$share"
+  lane_threads "$simulation_threads"
 
   # Check the reference model against the worked examples
   step model "$make_command" model-test
@@ -85,7 +86,7 @@ simulation_lane() {
 
   # Run the slice's design, bench, coverage and mutants
   step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,coverage,mutants \
-    -j "$share" --out "$signoff_dir/slice_bench"
+    -j "$simulation_threads" --out "$signoff_dir/slice_bench"
 }
 
 # Synthesis of both levels, the slice through global placement, and the
