@@ -11,7 +11,7 @@ qhe_engine,exceptions,14
 qhe_engine,hold_slack_ns,0.003496
 qhe_engine,max_delays_ns,1
 qhe_engine,period_ns,1
-qhe_engine,power_mw,8.03111
+qhe_engine,power_mw,251.81
 qhe_engine,setup_slack_ns,0.104791
 qhe_engine,synth_cells,19203
 qhe_engine,timed_endpoints,38304
@@ -29,7 +29,7 @@ qhe_engine_eco,exceptions,14
 qhe_engine_eco,hold_slack_ns,0.002352
 qhe_engine_eco,max_delays_ns,1
 qhe_engine_eco,period_ns,1
-qhe_engine_eco,power_mw,8.20779
+qhe_engine_eco,power_mw,252.534
 qhe_engine_eco,setup_slack_ns,0.099726
 qhe_engine_eco,synth_cells,19203
 qhe_engine_eco,timed_endpoints,38304
