@@ -421,15 +421,27 @@ These are open and not yet answered by a change.
        (engine-eco-3, and again in the whole run of clean-2) and +3.5 ps on the
        installed one (engine-9, clean-2): the
        ECO's threshold of 8 ps on its own timing does not cover the
-       difference to sign-off's.
-   * - The top's sign-off power and IR drop leave the slices' current out,
-       since the sign-off command takes a slice's power from the slice's
-       own run, whose power check does not end on the locked SRAM power of
-       0.0 mW.
+       difference to sign-off's. The worst hold endpoints at FF on the
+       installed kit, with the 8 ps hold uncertainty (run engine-rec-1, as
+       in clean-3): lane 4's input registers from their port,
+       ``fe_lane_data[238]`` to ``g_lane[4].u_input.data_q[46]`` +3.5 ps,
+       ``[211]`` to ``data_q[19]`` +5.0 ps, ``[230]`` to ``data_q[38]``
+       +5.8 ps, ``[239]`` to ``data_q[47]`` +5.9 ps, ``[198]`` to
+       ``data_q[6]`` +6.5 ps (fe_clk, from the ports' minimum input
+       delay of 0), then lane 7's FIFO head into its parser's configuration
+       registers, ``g_lane[7].u_fifo.head_data_q[26]`` to
+       ``g_lane[7].u_parser.cfg_data_q[26]`` +7.0 ps (core_clk).
+   * - The top's sign-off power and IR drop left the slices' current out
+       while the slice's own run could not judge power (the limits' SRAM
+       power of 0.0 mW, which the sign-off command refuses), since the
+       command takes a slice's power from the slice's own run.
      - medium
-     - The own check ``make grid-ir-check`` stands in: every slice at the
-       41.13 mW of its own check and the top's cells at 8.08 mW give VDD
-       0.83% and VSS 0.84% on the routed top against 2.0%, with each slice
-       drawn as one load point on its M6 pins (Top grid run record). The
-       top's cell power of 8.08 mW comes from an earlier sign-off power run
-       and is an input of the check, not measured by it.
+     - Closed by the corrected limits: each top configuration names its
+       slice's run, and sign-off counts each slice at that run's power
+       (30.47 mW frozen, 30.54 mW after the kit update): 251.81 mW, VDD
+       0.616% and VSS 0.676% against 2.0% (run engine-power-1; 252.53 mW,
+       0.618% and 0.696% after the kit update, engine-eco-power-1). The own
+       check ``make grid-ir-check`` (every slice at the own check's
+       41.13 mW, drawn as one load point on its M6 pins, and the top's cells
+       at 8.08 mW from an earlier sign-off run) stays as a cross-check: VDD
+       0.83%, VSS 0.84% (Top grid run record).

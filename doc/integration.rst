@@ -250,20 +250,23 @@ two levels add.
 
    * - Figure
      - Budget
-     - Slice (run slice-4)
-     - Top (run engine-7)
+     - Slice (runs slice-rec-1, slice-eco-rec-1)
+     - Top (runs engine-power-1, engine-eco-power-1)
    * - Static IR drop
-     - 1.0% slice, 2.0% top
-     - 0.48%
-     - 3.52% ``VDD``, 4.50% ``VSS``, not met
-   * - Power at the workload
-     - about 50 mW a slice, about 420 mW in all (plan)
-     - 52.9 mW
-     - 431.3 mW
+     - 1.0% slice, 2.0% top, each SRAM at 2.5 mW or more
+     - ``VDD`` 0.440%, ``VSS`` 0.421% (both states)
+     - ``VDD`` 0.616%, ``VSS`` 0.676% (frozen); ``VDD`` 0.618%, ``VSS``
+       0.696% (eco)
+   * - Power at TT on the bench's workload
+     - about 30 mW a slice, about 250 mW in all (plan)
+     - 30.47 mW (frozen), 30.54 mW (eco); the nine SRAMs 25.56 mW, each
+       2.82 to 2.97 mW
+     - 251.81 mW (frozen), 252.53 mW (eco), each slice at its own run's
+       power
 
-The top's grid does not yet meet its share of the IR-drop budget, and it will
-be reworked and signed off again. The figures in this table are estimates
-(see Estimates below).
+Both levels meet their shares of the IR-drop budget at sign-off, the top
+with every slice drawing its own run's current. The figures in this table
+are estimates (see Estimates below).
 
 TSV keep-out
 ------------

@@ -359,6 +359,28 @@ router's and the sign-off deck's judged markers.
      - 48,513 / 27,666
      - 27,434 / 296,956 die
      - `Clean sign-off <clean_signoff.rst>`_
+   * - slice-rec-1, slice-eco-rec-1
+     - slice
+     - whole sign-off on the corrected limits, frozen and after the kit update: SIGNOFF PASS (28 and 29 passed); power 30.47 and 30.54 mW, IR drop VDD 0.440%, VSS 0.421%
+     - 0 (+47.0, +40.3)
+     - 0
+     - +9.5, +11.1 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,513
+     - 27,434 die
+     - `Release 1.0 <release.rst>`_
+   * - engine-power-1, engine-eco-power-1
+     - top
+     - power, IR drop and level check with each slice at its own run's power (``--only``): all pass; 251.81 and 252.53 mW, IR drop VDD 0.616% and 0.618%, VSS 0.676% and 0.696%
+     - (not run)
+     - (not run)
+     - (not run)
+     -
+     - (not run)
+     - 27,666
+     - 296,956 die
+     - `Release 1.0 <release.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -11,9 +11,9 @@ documented rule, takes only a power above zero, so the power and IR checks of
 the slice (frozen and after the kit update) stopped on that limit in every
 run from slice-5 to clean-3. The limit was misstated, not the command at
 fault. The corrected limits set no ``macro_mw``: each SRAM counts with its
-Liberty power, which the specification's 2.5 mW an SRAM must not exceed in
-the count (Power and IR drop of the specification). With them copied in, the
-lock check passes and the pending list is empty.
+Liberty power, which must give at least the 2.5 mW an SRAM that the IR drop
+is taken at (Design plan, Layers and power). With them copied in, the lock
+check passes and the pending list is empty.
 
 Runs slice-rec-1 and slice-eco-rec-1: the slice's power and IR drop
 --------------------------------------------------------------------
@@ -101,3 +101,80 @@ and export path stand still while they are idle; the flat activity counts
 neither. The drop is nearly the same
 in both, since its worst point lies beside the SRAM clock buffer at the
 slice's north edge, where the SRAMs' current dominates.
+
+Runs engine-power-1 and engine-eco-power-1: the top with the slices' power
+--------------------------------------------------------------------------
+
+With the slice's runs passing, the top's power, IR drop and level check are
+the only checks whose inputs moved: the layouts are the same bytes as in run
+clean-3, where every other check of both top configurations passed. Each top
+configuration now names its slice's run (the frozen slice's for the frozen
+top, the ECO slice's for the top's ECO): a first attempt without that entry
+counted the ECO slice's 30.54 mW in the frozen top, since both slice runs
+stand under the build folder with the same GDS and RTL.
+
+``signoff run signoff/qhe_engine.toml --only power,ir,levels,record -j 7
+--record`` and the same for ``signoff/qhe_engine_eco.toml``, side by side at
+commit ``ba9d5a5`` on the layouts of run clean-3, from 09:18:10 to 10:16:44
+and 10:17:34::
+
+   PASS  power        4 of 4 items passed, 1250 s
+           note: each qhe_slice counts with the 30.47 mW of its own run
+   PASS  ir           2 of 2 items passed, 3500 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=251.81
+
+   PASS  power        4 of 4 items passed, 1212 s
+           note: each qhe_slice counts with the 30.54 mW of its own run
+   PASS  ir           2 of 2 items passed, 3552 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+The level check reads ``build/signoff/qhe_slice/report.json says PASS`` (and
+the ECO slice's for the top's ECO). The runs renewed ``power_mw`` of both
+top configurations in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top (engine-power-1)
+     - top ECO (engine-eco-power-1)
+     - own check ``make grid-ir-check`` (clean-3)
+   * - power, TT, workload
+     - 251.81 mW: 8.03 mW the top's cells, 8 x 30.47 mW the slices
+     - 252.53 mW: 8.21 mW the top's cells, 8 x 30.54 mW the slices
+     - 8.08 mW the top's cells, 8 x 41.13 mW the slices (inputs)
+   * - IR drop VDD (2.0%)
+     - 0.616% (4.31 mV at ``u_slice_2``)
+     - 0.618% (4.32 mV at ``u_slice_2``)
+     - 0.83% (5.83 mV)
+   * - IR drop VSS (2.0%)
+     - 0.676% (4.73 mV at the clock buffer ``clkbuf_10_2__f_core_clk``)
+     - 0.696% (4.87 mV, same place)
+     - 0.84% (5.90 mV)
+
+Before the corrected limits the top's sign-off drop left the slices' current
+out (0.67% at the top's cells alone, run clean-3). With it, the worst VDD
+point moves to slice 2's supply pins, while the worst VSS point stays at the
+same clock buffer of the top, whose drop the slices barely move (0.676%
+against 0.675%).
+The own check reads more on both rails because it puts 41.13 mW into each
+slice (the flat activity, 35% above the workload's 30.47 mW) and draws each
+slice as one load on its M6 pins; it remains as a cross-check, no longer in
+place of the sign-off drop.
+
+Runs engine-rec-1, engine-eco-rec-1 and engine-eco-rec-2 (stopped)
+------------------------------------------------------------------
+
+Before those, both top configurations were started as whole runs with
+``--record``, side by side at 7 jobs each. The top's ECO (engine-eco-rec-1)
+was ended by a memory guard after 38 minutes, when a CI run beside them took
+the free memory below 3 GB; it was started again (engine-eco-rec-2). Side by
+side, both went slower than a run alone on 14 jobs (the frozen top's grid
+check ended at 5,997 s, against 3,466 s in run clean-3), so both were
+stopped after 1 h 50 min and 53 min in favour of the partial runs above,
+which take about an hour. Until it was stopped, engine-rec-1 passed
+lock, size, structure, design, equiv, rtl, bench, coverage, gatesim,
+crossings, mutants, power, electrical, parasitics, corners, slack (36 of 36),
+lvs and grid; its slice power then came from the ECO slice's run (see
+above). No figure of these runs is used.

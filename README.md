@@ -11,23 +11,27 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
-The design is not signed off. Both levels are routed to GDS at full size,
+The design is not yet released. Both levels are routed to GDS at full size,
 before and after the late kit update, and `make signoff` has run from a
 clean checkout to its end with no failed step (run clean-3, commit
-`32409e7`, 5 h 48 min, `29 passed, 0 failed`; records in `runs/`). The slice and its
-ECO give SIGNOFF OPEN: every check passes but power and IR drop, which the
-sign-off command cannot judge, since it refuses the locked limits' SRAM
-power of 0.0 mW (the SRAM Liberty views carry that power already). Both
-stand in `signoff/pending` as tool rows, and the project's own check
-`make power-ir` stands in for them (41.1 mW, 0.44% drop, an estimate). The
-top gives SIGNOFF OPEN before and after the kit update, with all 29 of its
-other checks passed, DRC and LVS included, and its level check open only
-because the slice's run is open on those rows.
+`32409e7`, 5 h 48 min, `29 passed, 0 failed`; records in `runs/`). The
+slice's limits then set each SRAM's added power to 0.0 mW, which the
+sign-off command refuses by its rule that a macro power lies above zero, so
+the slice's power and IR drop stayed open. With the corrected limits (each
+SRAM counts with its Liberty power) the slice's whole sign-off runs give
+**SIGNOFF PASS** before and after the kit update (runs slice-rec-1 and
+slice-eco-rec-1, commit `d10a213`: 28 and 29 checks passed; power 30.47 mW
+on the bench's workload, each SRAM 2.82 to 2.97 mW, IR drop VDD 0.440%,
+VSS 0.421%). On the top, the only checks whose inputs moved, power, IR drop
+and the level check, pass in both states with each slice at its own run's
+power (runs engine-power-1 and engine-eco-power-1: 251.8 and 252.5 mW, IR
+drop VDD 0.62%, VSS 0.68% and 0.70%); every other check of both top
+configurations passed in run clean-3 on the same layouts. The pending list
+is empty.
 
-Release 1.0 is the design at commit `32409e7` as run clean-3 built and
-judged it. It is not signed off: the release bars fail on the slice's two
-tool rows (run release-slice-1, SIGNOFF FAIL, 27 passed; failed: power,
-ir), and every level above the slice follows it.
+Release 1.0 is not named yet: the release run, `make signoff RELEASE=1`
+from a clean checkout with all four configurations under the release bars,
+has not run (about six hours on this machine).
 
 The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
 for the bank queues' credit bound (a review finding: two of eight queue
@@ -37,9 +41,13 @@ that RTL.
 ## Targets and results
 
 Figures come from run clean-3 (`make signoff` from a clean checkout of
-commit `32409e7`), unless the row says otherwise. Its layouts are the same
-bytes as those of runs clean-1, clean-2 and engine-9, whose figures it repeats, and
-the later commits change no input of its layouts. Timing, power and IR drop
+commit `32409e7`), unless the row says otherwise; power, IR drop and
+sign-off verdicts come from runs slice-rec-1, slice-eco-rec-1 (commit
+`d10a213`), engine-power-1 and engine-eco-power-1 (commit `ba9d5a5`) on
+the same layouts. Those layouts are the same bytes as those of runs
+clean-1, clean-2 and engine-9, and the later commits change no input of
+them (the engine bench's change at `67530d1` leaves every run's printed
+lines as they were). Timing, power and IR drop
 rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
@@ -58,8 +66,8 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
 | Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | clean-3, `make clock-checks` |
 | Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | clean-3, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.44% VDD, 0.42% VSS (own check, vectorless) | 0.83% VDD, 0.84% VSS with every slice at its own check's 41.1 mW (own check, `make grid-ir-check`); sign-off 0.67%, which leaves the slices' current out | clean-3 |
-| Power | | 41.1 mW (own check, vectorless, TT) | 8.03 mW for the top's own cells (sign-off, slices not counted); about 337 mW with the slices at their own check's figure | clean-3 |
+| Static IR drop | 1.0% slice, 2.0% top | 0.440% VDD, 0.421% VSS (sign-off, workload); ECO the same; own check 0.438%, 0.420% | 0.616% VDD, 0.676% VSS with each slice at its run's power (sign-off); ECO 0.618%, 0.696%; own check 0.83%, 0.84% with each slice at 41.1 mW | slice-rec-1, slice-eco-rec-1, engine-power-1, engine-eco-power-1; own checks clean-3 |
+| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.47 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.968 mW); ECO 30.54 mW; own check 41.1 mW at a flat activity | 251.81 mW (8.03 mW the top's cells, 8 x 30.47 mW the slices); ECO 252.53 mW | slice-rec-1, slice-eco-rec-1, engine-power-1, engine-eco-power-1 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
@@ -73,9 +81,9 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-3 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 27 passed (open: power, ir, tool rows) | SIGNOFF OPEN, 29 passed (open: levels, since the slice's run is open) | clean-3 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 passed (open: power, ir, tool rows), setup +40.3 ps, hold +11.1 ps | SIGNOFF OPEN, 30 passed (open: levels, since the slice's run is open), setup +99.7 ps, hold +2.4 ps, DRC 0, IR 0.69% (the top's cells alone) | clean-3 |
-| Release bars (`--release`) | pass on every configuration | SIGNOFF FAIL, 27 passed (failed: power, ir, tool rows) | not run | release-slice-1 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | power, ir, levels pass (`--only`); the other 29 passed in clean-3, whose level check was open on the slice's then open run | slice-rec-1, engine-power-1, clean-3 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +40.3 ps, hold +11.1 ps | power, ir, levels pass (`--only`); the other 30 passed in clean-3 (setup +99.7 ps, hold +2.4 ps, DRC 0) | slice-eco-rec-1, engine-eco-power-1, clean-3 |
+| Release bars (`--release`) | pass on every configuration | not run on the corrected limits (SIGNOFF FAIL on power and ir before them, run release-slice-1) | not run | `make signoff RELEASE=1`, not run |
 
 ## What is closed and what is open
 
@@ -99,29 +107,31 @@ Hand-off views of both levels before and after the ECO build from
 `make signoff`; each was seen to fail on planted faults, and all passed in
 runs clean-1, clean-2 and clean-3. The top's whole sign-off runs, frozen
 and after the ECO, pass every check but their level check (runs engine-9,
-clean-2 and clean-3), among them DRC on the rebuilt grid and LVS.
+clean-2 and clean-3), among them DRC on the rebuilt grid and LVS. With the
+corrected limits the slice's sign-off passes whole in both states, and the
+top's power, IR drop and level check pass in both (Release 1.0 run record);
+the own checks `make power-ir` and `make grid-ir-check` are now
+cross-checks of the sign-off figures. `make signoff RELEASE=1` runs the
+release bars. The engine bench's tests each run in a process of their own,
+which cut its build from about 9 minutes to under 2, and `make ci` ran in
+953 s on a fresh clone.
 
 Open:
 
-- Power and IR drop of the slice and of its ECO (tool rows in
-  `signoff/pending`, tried again in runs slice-power-2, slice-power-3 and clean-3 with
-  the same error):
-  the sign-off command refuses the locked SRAM power of 0.0 mW. The own
-  check stands in, with a flat activity of 0.1 toggles a cycle (no workload
-  activity), so its 41.1 mW reads above the roughly 30 mW expected.
-- The top's level check, frozen and after the ECO, open because the slice's
-  run is open on those rows. For the same reason the top's sign-off power
-  (8.03 mW, 8.21 mW on the updated kit) and IR drop (0.67%, 0.69%) leave
-  the slices' current out; `make grid-ir-check` stands in with every slice
-  at its own check's power (VDD 0.83%, VSS 0.84% against 2.0%).
-- CI time: the latest landing check ran `make ci` in 1,281 s, above the
-  aim of 20 minutes (1,075 s at commit `18c15f6`); its lanes were not
-  rebalanced since.
+- Release 1.0: the release run (`make signoff RELEASE=1` from a clean
+  checkout) has not run; no configuration has been judged by the release
+  bars on the corrected limits. Until it passes, no level is signed off as
+  a release.
+- The top's whole sign-off run on the corrected limits: its power, IR drop
+  and level check ran alone (`--only`), and its other checks passed in run
+  clean-3 on the same layouts and an earlier engine bench, whose runs print
+  the same lines. The release run covers both.
 - The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
-  and +2.4 ps on the updated kit (runs clean-2 and clean-3).
-- Release 1.0 is not signed off, and its release bars fail on the slice's
-  tool rows (run release-slice-1). The release bars were not run on the
-  other configurations, each a whole run of its own.
+  and +2.4 ps on the updated kit (runs clean-2 and clean-3), with the 8 ps
+  hold uncertainty; the worst endpoints are lane 4's input registers from
+  their ports (design review table).
+- The own power check's flat activity reads 41.1 mW a slice against the
+  workload's 30.47 mW at sign-off; it is kept as a cross-check only.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
 them the bank stall rate above the plan's model, the thin hold margin at the
@@ -149,9 +159,13 @@ the four-state reset check on the RTL of both levels, and the planted faults
 that the project's checks must catch. The checks run in three lanes side by
 side (the engine's bench and mutants, the slice's bench with the simulations,
 and the slice's layout with its checks), which share `CI_THREADS` threads, 15
-by default. It ends with a line `N passed, N failed`. The landing check of
-commit `18c15f6` ran it in 1,075 s, within the aim of 20 minutes; the
-latest one ran it in 1,281 s, above that aim.
+by default: 6 for the engine's lane, 6 for the slice's bench and 3 for the
+layout. It ends with a line `N passed, N failed`. `.ci/run` on a fresh clone
+of commit `c17de8a` with an empty HOME ran it in 953 s (15 min 53 s; engine
+lane 946 s, slice lane 573 s, layout lane 692 s), beside two sign-off runs,
+against the aim of 20 minutes; the last two landing checks before the
+engine bench's change took 1,281 s and 1,809 s. The engine's lane is the longest: its mutant
+runs, and the mutated design's build before them.
 
 The sign-off of both levels from a clean checkout is:
 
@@ -170,15 +184,23 @@ states and the project's own checks on the final layouts: the scan shift
 through every chain (`make scan-flush`), the four-state reset check on RTL
 and netlist (`make xprop`), the floorplan and layout targets (`make
 targets`), clock-pin slew and port-register skew at every corner and mode
-(`make clock-checks`), the slice's power and IR drop (`make power-ir`), flat
-timing of the top with the slices' own netlists and parasitics (`make
-flat-timing`), the top's IR drop with each slice at its own check's power
-(`make grid-ir-check`, since the sign-off command takes a slice's power from
-its run, whose power check does not end) and the ECO's targets (`make kit-eco-check`). The logs are in
-`build/signoff_logs`. `SIGNOFF_RECORD` names the configurations whose
+(`make clock-checks`), the slice's power and IR drop at a flat activity
+(`make power-ir`, a cross-check of the sign-off command's figures on the
+bench's workload), flat timing of the top with the slices' own netlists and
+parasitics (`make flat-timing`), the top's IR drop with each slice at the own
+check's power (`make grid-ir-check`, a cross-check of the sign-off drop,
+which counts each slice with the power of its own sign-off run, named in the
+top's configuration) and the ECO's targets (`make kit-eco-check`). The logs
+are in `build/signoff_logs`. `SIGNOFF_RECORD` names the configurations whose
 figures the run writes to `runs/signoff.csv` in place of comparing them,
-after a change that moves them. The run ends with each configuration's verdict and a
-line `N passed, N failed`. The top's DRC takes most of its time.
+after a change that moves them. The run ends with each configuration's
+verdict and a line `N passed, N failed`. The top's DRC takes most of its
+time.
+
+The release run is the same with the release bars on all four sign-off runs,
+under which nothing may be open; it records no figures:
+
+    make signoff RELEASE=1
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
