@@ -381,6 +381,17 @@ router's and the sign-off deck's judged markers.
      - 27,666
      - 296,956 die
      - `Release 1.0 <release.rst>`_
+   * - release-slice-2, release-slice-eco-1
+     - slice
+     - whole sign-off under the release bars, frozen and after the kit update: SIGNOFF PASS (29 and 30 passed, record within 2%)
+     - 0 (+47.0, +40.3)
+     - 0
+     - +9.5, +11.1 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,513
+     - 27,434 die
+     - `Release 1.0 <release.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -178,3 +178,49 @@ lock, size, structure, design, equiv, rtl, bench, coverage, gatesim,
 crossings, mutants, power, electrical, parasitics, corners, slack (36 of 36),
 lvs and grid; its slice power then came from the ECO slice's run (see
 above). No figure of these runs is used.
+
+The engine bench split into processes
+-------------------------------------
+
+The engine bench ran all of its tests from one main process, which the
+simulator built as one C++ function of about 157,000 lines in a unit of
+11 MB: about 9 minutes on one core, alone, in every build of the bench (the
+bench, the mutated design, each gate-level netlist). Since commit
+``67530d1`` each test, and each of the six parts of the resets test, runs in
+a process of its own that the main process starts after power-up and waits
+for. The largest function is now about 17,000 lines and the largest unit
+1.5 MB; the whole bench builds in 1 min 23 s on 4 jobs. Each of the 12 runs
+of the sign-off bench printed the same lines with the old and the new build,
+but for the line of the ``$finish`` and the simulator's own statistics.
+
+Checks that use the bench, on the new one:
+
+- ``.ci/run`` on a fresh clone of commit ``c17de8a`` (empty HOME): 15 passed,
+  0 failed in 953 s; the engine's design, bench, coverage (99.36% lines,
+  96.78% branches) and mutants (96.67%, control 95.0%, survivors 18 and 94
+  as before) pass, and the slice's are unchanged (100%, 98.73%; 93.33%,
+  95.0%).
+- Run engine-gatesim-1: ``signoff run signoff/qhe_engine.toml --only
+  bench,gatesim -j 10`` at commit ``db5dc2a``: bench 16 of 16, gatesim 24 of
+  24 passed, in 464 s.
+
+Runs release-slice-2 and release-slice-eco-1: the slice under the release bars
+------------------------------------------------------------------------------
+
+``signoff run signoff/qhe_slice.toml --release -j 3`` and the same for
+``signoff/qhe_slice_eco.toml``, side by side in the work tree at commit
+``657256d`` (the slice's inputs as in runs slice-rec-1 and slice-eco-rec-1),
+each in an output folder of its own, from 10:26 to 11:52:32 and 11:49:34::
+
+   PASS  power        3 of 3 items passed, 2049 s
+   PASS  ir           2 of 2 items passed, 2760 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qhe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS qhe_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both slice configurations pass the release bars, with every figure within 2%
+of its record. These runs are not the release run: that is ``make signoff
+RELEASE=1`` from a clean checkout at one commit, with the top's two
+configurations, which has not run.

@@ -29,9 +29,12 @@ drop VDD 0.62%, VSS 0.68% and 0.70%); every other check of both top
 configurations passed in run clean-3 on the same layouts. The pending list
 is empty.
 
-Release 1.0 is not named yet: the release run, `make signoff RELEASE=1`
-from a clean checkout with all four configurations under the release bars,
-has not run (about six hours on this machine).
+Both slice configurations also pass the release bars, each run alone
+(runs release-slice-2 and release-slice-eco-1: SIGNOFF PASS, 29 and 30
+checks). Release 1.0 is not named yet: the release run, `make signoff
+RELEASE=1` from a clean checkout with all four configurations under the
+release bars, has not run (about six hours on this machine), and the top's
+configurations have not been judged by the release bars.
 
 The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
 for the bank queues' credit bound (a review finding: two of eight queue
@@ -83,7 +86,7 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-3 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | power, ir, levels pass (`--only`); the other 29 passed in clean-3, whose level check was open on the slice's then open run | slice-rec-1, engine-power-1, clean-3 |
 | Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +40.3 ps, hold +11.1 ps | power, ir, levels pass (`--only`); the other 30 passed in clean-3 (setup +99.7 ps, hold +2.4 ps, DRC 0) | slice-eco-rec-1, engine-eco-power-1, clean-3 |
-| Release bars (`--release`) | pass on every configuration | not run on the corrected limits (SIGNOFF FAIL on power and ir before them, run release-slice-1) | not run | `make signoff RELEASE=1`, not run |
+| Release bars (`--release`) | pass on every configuration | SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed (each run alone, not the release run) | not run | release-slice-2, release-slice-eco-1 |
 
 ## What is closed and what is open
 
@@ -119,9 +122,9 @@ which cut its build from about 9 minutes to under 2, and `make ci` ran in
 Open:
 
 - Release 1.0: the release run (`make signoff RELEASE=1` from a clean
-  checkout) has not run; no configuration has been judged by the release
-  bars on the corrected limits. Until it passes, no level is signed off as
-  a release.
+  checkout) has not run. The slice's two configurations pass the release
+  bars in runs of their own; the top's two have not been judged by them.
+  Until the release run passes, no level is signed off as a release.
 - The top's whole sign-off run on the corrected limits: its power, IR drop
   and level check ran alone (`--only`), and its other checks passed in run
   clean-3 on the same layouts and an earlier engine bench, whose runs print
@@ -179,7 +182,11 @@ configurations on the updated kit) then follow with pinned job counts: the
 two slice runs side by side (`SIGNOFF_SLICE_JOBS`, 6 each by default), then
 the two top runs one after the other (`SIGNOFF_TOP_JOBS`, 14). A top's level
 check reads the slice's report when the top's run starts, so the slices come
-first, and two top runs at once would overrun the machine's 47 GB. Beside them runs a lane with the hand-off views of both
+first. Two top runs side by side at 7 jobs each fit in the machine's 47 GB,
+but each went about 1.7 times slower than a run alone on 14 jobs, which
+gains little over one after the other (runs engine-rec-1 and
+engine-eco-rec-2, Release 1.0 run record), and with a CI run beside them
+they overran the memory. Beside them runs a lane with the hand-off views of both
 states and the project's own checks on the final layouts: the scan shift
 through every chain (`make scan-flush`), the four-state reset check on RTL
 and netlist (`make xprop`), the floorplan and layout targets (`make
