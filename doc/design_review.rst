@@ -418,12 +418,12 @@ These are open and not yet answered by a change.
      - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
        repair threshold, so a small change of the layout may add hold
        buffers in the ECO. Sign-off reads +2.4 ps on the updated kit
-       (engine-eco-3, and again in the whole run of clean-2) and +3.5 ps on the
-       installed one (engine-9, clean-2): the
+       (engine-eco-3, clean-2 and the release run release-1) and +3.5 ps on
+       the installed one (engine-9, clean-2, release-1): the
        ECO's threshold of 8 ps on its own timing does not cover the
        difference to sign-off's. The worst hold endpoints at FF on the
-       installed kit, with the 8 ps hold uncertainty (run engine-rec-1, as
-       in clean-3): lane 4's input registers from their port,
+       installed kit, with the 8 ps hold uncertainty (run release-1, as
+       in engine-rec-1 and clean-3): lane 4's input registers from their port,
        ``fe_lane_data[238]`` to ``g_lane[4].u_input.data_q[46]`` +3.5 ps,
        ``[211]`` to ``data_q[19]`` +5.0 ps, ``[230]`` to ``data_q[38]``
        +5.8 ps, ``[239]`` to ``data_q[47]`` +5.9 ps, ``[198]`` to

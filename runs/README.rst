@@ -392,6 +392,28 @@ router's and the sign-off deck's judged markers.
      - 48,513
      - 27,434 die
      - `Release 1.0 <release.rst>`_
+   * - release-1
+     - both
+     - ``make signoff RELEASE=1`` from a clean checkout of ``8e429e4``, the release run: SIGNOFF PASS under the release bars (slice 29, top 30 passed), every own check passes
+     - 0 (+47.0 slice, +104.8 top)
+     - 0
+     - +9.5 slice, +3.5 top (FF)
+     - 0
+     - 0 (61 and 601 windows)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Release 1.0 <release.rst>`_
+   * - release-1 (ECOs)
+     - both
+     - kit update ECOs in the release run, updated kit: SIGNOFF PASS under the release bars (slice 30, top 31 passed)
+     - 0 (+40.3 slice, +99.7 top)
+     - 0
+     - +11.1 slice, +2.4 top (FF)
+     - 0
+     - 0 (61 and 601 windows)
+     - 48,513 / 27,666
+     - 27,434 / 296,956 die
+     - `Release 1.0 <release.rst>`_
 
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

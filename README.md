@@ -11,30 +11,17 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
-The design is not yet released. Both levels are routed to GDS at full size,
-before and after the late kit update, and `make signoff` has run from a
-clean checkout to its end with no failed step (run clean-3, commit
-`32409e7`, 5 h 48 min, `29 passed, 0 failed`; records in `runs/`). The
-slice's limits then set each SRAM's added power to 0.0 mW, which the
-sign-off command refuses by its rule that a macro power lies above zero, so
-the slice's power and IR drop stayed open. With the corrected limits (each
-SRAM counts with its Liberty power) the slice's whole sign-off runs give
-**SIGNOFF PASS** before and after the kit update (runs slice-rec-1 and
-slice-eco-rec-1, commit `d10a213`: 28 and 29 checks passed; power 30.47 mW
-on the bench's workload, each SRAM 2.82 to 2.97 mW, IR drop VDD 0.440%,
-VSS 0.421%). On the top, the only checks whose inputs moved, power, IR drop
-and the level check, pass in both states with each slice at its own run's
-power (runs engine-power-1 and engine-eco-power-1: 251.8 and 252.5 mW, IR
-drop VDD 0.62%, VSS 0.68% and 0.70%); every other check of both top
-configurations passed in run clean-3 on the same layouts. The pending list
-is empty.
-
-Both slice configurations also pass the release bars, each run alone
-(runs release-slice-2 and release-slice-eco-1: SIGNOFF PASS, 29 and 30
-checks). Release 1.0 is not named yet: the release run, `make signoff
-RELEASE=1` from a clean checkout with all four configurations under the
-release bars, has not run (about six hours on this machine), and the top's
-configurations have not been judged by the release bars.
+**Release 1.0 is commit `8e429e4`.** `make signoff RELEASE=1` on a fresh
+clone of that commit with an empty build folder (run release-1, 12:14:07 to
+17:10:16, 4 h 56 min, `29 passed, 0 failed`) built both levels to GDS
+before and after the late kit update, ran every own check, and gave
+**SIGNOFF PASS** under the release bars for all four configurations:
+`qhe_slice` (29 checks passed), `qhe_slice_eco` (30), `qhe_engine` (30) and
+`qhe_engine_eco` (31), each with every recorded figure within 2% of its
+record. The pending list is empty. The run record (Release 1.0) also says
+what the passes cover: DRC on the command's sample of windows, LVS traced
+to the cells' pins since the kit has no LVS deck, equivalence with scan
+off, and timing, power and IR drop on typical-only SRAM views (estimates).
 
 The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
 for the bank queues' credit bound (a review finding: two of eight queue
@@ -43,22 +30,18 @@ that RTL.
 
 ## Targets and results
 
-Figures come from run clean-3 (`make signoff` from a clean checkout of
-commit `32409e7`), unless the row says otherwise; power, IR drop and
-sign-off verdicts come from runs slice-rec-1, slice-eco-rec-1 (commit
-`d10a213`), engine-power-1 and engine-eco-power-1 (commit `ba9d5a5`) on
-the same layouts. Those layouts are the same bytes as those of runs
-clean-1, clean-2 and engine-9, and the later commits change no input of
-them (the engine bench's change at `67530d1` leaves every run's printed
-lines as they were). Timing, power and IR drop
-rest on the typical-only SRAM views derated by 10%, so they are estimates.
+Figures come from run release-1 (`make signoff RELEASE=1` from a clean
+checkout of commit `8e429e4`), unless the row says otherwise. Its layouts
+are the same bytes as those of runs clean-1, clean-2 and clean-3, and later
+commits change only records and documents. Timing, power and IR drop rest on
+the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | clean-3 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | clean-3 |
-| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | clean-3, `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | clean-3 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | release-1 |
+| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | release-1 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | release-1, `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | release-1 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
 | Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
@@ -67,10 +50,10 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
 | SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | clean-3, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | clean-3, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.440% VDD, 0.421% VSS (sign-off, workload); ECO the same; own check 0.438%, 0.420% | 0.616% VDD, 0.676% VSS with each slice at its run's power (sign-off); ECO 0.618%, 0.696%; own check 0.83%, 0.84% with each slice at 41.1 mW | slice-rec-1, slice-eco-rec-1, engine-power-1, engine-eco-power-1; own checks clean-3 |
-| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.47 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.968 mW); ECO 30.54 mW; own check 41.1 mW at a flat activity | 251.81 mW (8.03 mW the top's cells, 8 x 30.47 mW the slices); ECO 252.53 mW | slice-rec-1, slice-eco-rec-1, engine-power-1, engine-eco-power-1 |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | release-1, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | release-1, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.440% VDD, 0.421% VSS (sign-off, workload); ECO the same; own check 0.438%, 0.420% | 0.616% VDD, 0.676% VSS with each slice at its run's power (sign-off); ECO 0.618%, 0.696%; own check 0.83%, 0.84% with each slice at 41.1 mW | release-1 (own checks too) |
+| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.47 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.968 mW); ECO 30.54 mW; own check 41.1 mW at a flat activity | 251.81 mW (8.03 mW the top's cells, 8 x 30.47 mW the slices); ECO 252.53 mW | release-1 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
@@ -78,15 +61,15 @@ rest on the typical-only SRAM views derated by 10%, so they are estimates.
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
 | Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
 | Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | clean-3 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | clean-3 |
-| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | clean-3 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | release-1 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | release-1 |
+| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | release-1 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
-| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, clean-3 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | power, ir, levels pass (`--only`); the other 29 passed in clean-3, whose level check was open on the slice's then open run | slice-rec-1, engine-power-1, clean-3 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +40.3 ps, hold +11.1 ps | power, ir, levels pass (`--only`); the other 30 passed in clean-3 (setup +99.7 ps, hold +2.4 ps, DRC 0) | slice-eco-rec-1, engine-eco-power-1, clean-3 |
-| Release bars (`--release`) | pass on every configuration | SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed (each run alone, not the release run) | not run | release-slice-2, release-slice-eco-1 |
+| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, release-1 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | release-1 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 30 passed, setup +40.3 ps, hold +11.1 ps | SIGNOFF PASS, 31 passed, setup +99.7 ps, hold +2.4 ps, DRC 0 | release-1 |
+| Release bars (`--release`) | pass on every configuration | SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed | release-1 |
 
 ## What is closed and what is open
 
@@ -108,33 +91,25 @@ capacitance leaves setup and hold met, so the ECO changes no instance.
 Hand-off views of both levels before and after the ECO build from
 `make handoff STATE=frozen|eco`. The project's own checks run from
 `make signoff`; each was seen to fail on planted faults, and all passed in
-runs clean-1, clean-2 and clean-3. The top's whole sign-off runs, frozen
-and after the ECO, pass every check but their level check (runs engine-9,
-clean-2 and clean-3), among them DRC on the rebuilt grid and LVS. With the
-corrected limits the slice's sign-off passes whole in both states, and the
-top's power, IR drop and level check pass in both (Release 1.0 run record);
-the own checks `make power-ir` and `make grid-ir-check` are now
-cross-checks of the sign-off figures. `make signoff RELEASE=1` runs the
-release bars. The engine bench's tests each run in a process of their own,
-which cut its build from about 9 minutes to under 2, and `make ci` ran in
-953 s on a fresh clone.
+runs clean-1, clean-2, clean-3 and release-1. With the corrected limits
+(each SRAM counts with its Liberty power) every sign-off configuration,
+slice and top, frozen and after the kit update, gives SIGNOFF PASS under
+the release bars in the release run; the own checks `make power-ir` and
+`make grid-ir-check` are cross-checks of the sign-off power and IR drop.
+The engine bench's tests each run in a process of their own, which cut its
+build from about 9 minutes to under 2; `make ci` ran in 953 s on a fresh
+clone of `c17de8a`, and the landing check of commit `8e429e4` in 887 s.
 
-Open:
+Open (none of them stops the release):
 
-- Release 1.0: the release run (`make signoff RELEASE=1` from a clean
-  checkout) has not run. The slice's two configurations pass the release
-  bars in runs of their own; the top's two have not been judged by them.
-  Until the release run passes, no level is signed off as a release.
-- The top's whole sign-off run on the corrected limits: its power, IR drop
-  and level check ran alone (`--only`), and its other checks passed in run
-  clean-3 on the same layouts and an earlier engine bench, whose runs print
-  the same lines. The release run covers both.
 - The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
-  and +2.4 ps on the updated kit (runs clean-2 and clean-3), with the 8 ps
-  hold uncertainty; the worst endpoints are lane 4's input registers from
-  their ports (design review table).
+  and +2.4 ps on the updated kit (run release-1), with the 8 ps hold
+  uncertainty; the worst endpoints are lane 4's input registers from their
+  ports (design review table).
 - The own power check's flat activity reads 41.1 mW a slice against the
   workload's 30.47 mW at sign-off; it is kept as a cross-check only.
+- Timing, power and IR drop rest on the SRAMs' typical-only views derated
+  by 10%: they are estimates until the memories have corner views.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
 them the bank stall rate above the plan's model, the thin hold margin at the
@@ -208,6 +183,11 @@ The release run is the same with the release bars on all four sign-off runs,
 under which nothing may be open; it records no figures:
 
     make signoff RELEASE=1
+
+On this machine (15 cores, 47 GB) it took 4 h 56 min from a fresh clone
+(run release-1): 13 minutes of builds, 48 minutes for the slice runs with
+the own checks beside them, then 2 h 17 min and 1 h 35 min for the two top
+runs.
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
