@@ -97,8 +97,8 @@ slice and top, frozen and after the kit update, gives SIGNOFF PASS under
 the release bars in the release run; the own checks `make power-ir` and
 `make grid-ir-check` are cross-checks of the sign-off power and IR drop.
 The engine bench's tests each run in a process of their own, which cut its
-build from about 9 minutes to under 2; `make ci` ran in 953 s on a fresh
-clone of `c17de8a`, and the landing check of commit `8e429e4` in 887 s.
+build from about 9 minutes to under 2; `make ci` ran in 750 s on a fresh
+clone of `9874d5c`, and the landing check of commit `8e429e4` in 887 s.
 
 Open (none of them stops the release):
 
@@ -139,10 +139,11 @@ side (the engine's bench and mutants, the slice's bench with the simulations,
 and the slice's layout with its checks), which share `CI_THREADS` threads, 15
 by default: 6 for the engine's lane, 6 for the slice's bench and 3 for the
 layout. It ends with a line `N passed, N failed`. `.ci/run` on a fresh clone
-of commit `c17de8a` with an empty HOME ran it in 953 s (15 min 53 s; engine
-lane 946 s, slice lane 573 s, layout lane 692 s), beside two sign-off runs,
-against the aim of 20 minutes; the last two landing checks before the
-engine bench's change took 1,281 s and 1,809 s. The engine's lane is the longest: its mutant
+of commit `9874d5c` with an empty HOME, alone on the machine, ran it in
+750 s (12 min 30 s; `15 passed, 0 failed`, the engine's bench lane 746 s),
+against the aim of 20 minutes; on `c17de8a`, beside two sign-off runs, it
+took 953 s, and the last two landing checks before the engine bench's change
+took 1,281 s and 1,809 s. The engine's lane is the longest: its mutant
 runs, and the mutated design's build before them.
 
 The sign-off of both levels from a clean checkout is:
