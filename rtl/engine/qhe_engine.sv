@@ -128,7 +128,8 @@ module qhe_engine (
 
     qhe_lane_report u_report (
       .core_clk        (core_clk),
-      .rst_n           (fifo_read_rst_n),
+      .rst_n           (top_rst_n),
+      .read_rst_n      (fifo_read_rst_n),
       .scan_en         (scan_en),
       .drop_count      (drop_count[16*i +: 16]),
       .control_drop    (control_drop[i]),

@@ -93,7 +93,8 @@ module qhe_frame_summary
   logic [11:0]  next_frame_q;
   logic [7:0]   next_done_q;
   logic [7:0]   next_beyond_q;
-  logic         all_done_q;
+  logic         all_done;
+  logic         head_wait;
   logic [11:0]  summary_frame_q;
   logic [7:0]   summary_missing_q;
 
@@ -109,11 +110,16 @@ module qhe_frame_summary
 
   // Send a summary between records, ahead of any waiting beat. A frame is
   // closed only in a cycle without a record update, so the frame state sees
-  // one change at a time.
+  // one change at a time. A record's head beat waits while the update of the
+  // record before it is applied and while the pending frame is complete but
+  // not yet closed, so every record meets the frame state that follows the
+  // records before it and their summaries.
   assign out_free   = !out_valid_q | out_ready;
-  assign decide     = (phase_q == PHASE_IDLE) & all_done_q & !record_q;
+  assign all_done   = pending_valid_q & ((done_q | ~lane_enable) == 8'hff);
+  assign decide     = (phase_q == PHASE_IDLE) & all_done & !record_q;
+  assign head_wait  = record_q | all_done;
   assign inject     = (phase_q == PHASE_SEND) & !locked_q & out_free;
-  assign merge_free = out_free & !inject;
+  assign merge_free = out_free & !inject & !(head_wait & beat_head);
 
   // Merge the halves round-robin per record
   assign a_grant   = a_avail & (locked_q ? !lock_b_q : (!b_avail | !prefer_b_q));
@@ -158,7 +164,6 @@ module qhe_frame_summary
       next_frame_q    <= '0;
       next_done_q     <= '0;
       next_beyond_q   <= '0;
-      all_done_q      <= 1'b0;
       record_q        <= 1'b0;
     end else begin
       a_ready_q      <= !a_hold_next;
@@ -166,7 +171,6 @@ module qhe_frame_summary
       a_hold_valid_q <= a_hold_next;
       b_hold_valid_q <= b_hold_next;
       out_valid_q    <= out_load | (out_valid_q & !out_ready);
-      all_done_q     <= pending_valid_q & ((done_q | ~lane_enable) == 8'hff);
       record_q       <= pass & beat_head;
       if (a_moves) begin
         locked_q   <= a_head;

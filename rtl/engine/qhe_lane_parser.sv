@@ -45,6 +45,7 @@ module qhe_lane_parser
   logic        to_top;
   logic        is_error;
   logic        to_event_port;
+  logic        needs_enable;
   logic        ports_free;
   logic        ev_load;
   logic        cfg_load;
@@ -83,13 +84,15 @@ module qhe_lane_parser
   // configuration word follows every earlier event word and a marker.
   assign to_event_port = (is_event | is_marker) & enable_q;
   assign ports_free    = (!ev_valid_q | ev_ready) & (!cfg_valid_q | cfg_ready);
-  assign word_pop      = word_valid & (hold_q == 2'd0) & (ports_free | !(to_event_port | to_slice));
+  assign needs_enable  = is_event | is_marker;
+  assign word_pop      = word_valid & ((hold_q == 2'd0) | !needs_enable) & (ports_free | !(to_event_port | to_slice));
   assign ev_load       = word_pop & to_event_port;
   assign cfg_load      = word_pop & to_slice;
   assign reg_load      = word_pop & to_top;
 
-  // Track handshakes and the lane enable. After a top register write the
-  // next word waits two cycles, until the new enable is back in enable_q.
+  // Track handshakes and the lane enable. After a top register write an
+  // event pair or marker waits two cycles, until the new enable is back in
+  // enable_q. Other words do not depend on the enable and pass the hold.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       enable_q       <= 1'b1;

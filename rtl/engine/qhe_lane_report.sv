@@ -1,8 +1,12 @@
 // Lane drop and error report
 
+// The recorded flags follow the core reset of the parsers. Only the reported
+// drop count follows the FIFO's read-side reset, with the drop counter.
+
 module qhe_lane_report (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        read_rst_n,
   input  logic        scan_en,
 
   input  logic [15:0] drop_count,
@@ -45,24 +49,39 @@ module qhe_lane_report (
   end
 
   // Take the snapshot and move the reported count
+  logic flag_clk;
+
   qhe_clock_gate u_snapshot_gate (
     .clk_in      (core_clk),
-    .enable      (capture | !rst_n),
+    .enable      (capture | !read_rst_n),
     .test_enable (scan_en),
     .clk_out     (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!rst_n) begin
+    if (!read_rst_n) begin
       reported_q <= '0;
       drops_q    <= '0;
-      control_q  <= 1'b0;
-      format_q   <= 1'b0;
     end else begin
       reported_q <= drop_count;
       drops_q    <= drop_saturated;
-      control_q  <= control_flag_q | control_drop;
-      format_q   <= format_flag_q | format_error;
+    end
+  end
+
+  qhe_clock_gate u_flag_gate (
+    .clk_in      (core_clk),
+    .enable      (capture | !rst_n),
+    .test_enable (scan_en),
+    .clk_out     (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (!rst_n) begin
+      control_q <= 1'b0;
+      format_q  <= 1'b0;
+    end else begin
+      control_q <= control_flag_q | control_drop;
+      format_q  <= format_flag_q | format_error;
     end
   end
 
