@@ -167,17 +167,20 @@ Configuration
 
 Configuration words travel on the lanes with the events. A word for a slice
 waits until that slice has taken every earlier event of the lane, and every
-configuration word takes the place of one event pair. Send them in the 600 ns
-frame gap, when the laser is idle, because at full load each configuration word
-leaves one lane word behind in the FIFO that is not made up before the gap.
+configuration word takes the place of one event pair. The first configuration
+word after event words and the first event pair after configuration words each
+cost one more slot, so at full load a run of configuration words leaves two
+lane words behind in the FIFO, which are not made up before the gap. Send them
+in the 600 ns frame gap, when the laser is idle.
 
 The slice closes its configuration port during its edge update. Send
 configuration words for a slice no earlier than 300 ns after the frame-end
 marker on its lane. While the update can still be running, send at most 7
 configuration words in a row on that lane, so that the waiting words fit in the
 lane FIFO without a drop. With four scan lanes per slice the update has always
-finished by 300 ns, so the gap from 300 to 600 ns carries up to 150 words per
-lane, enough for all 16 pixels' sets (9 words each). With two scan lanes the
+finished by 300 ns, so the gap from 300 to 600 ns carries up to 149 words per
+lane and the next frame's first event pair on time, enough for all 16 pixels'
+sets (9 words each). With two scan lanes the
 update can run until about 550 ns after the marker, so keep to the limit of 7
 until 560 ns.
 

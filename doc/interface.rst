@@ -149,7 +149,8 @@ The lane parser handles the words of a lane strictly in order.
   after every earlier word of the lane has transferred at ``ev_``, and no later
   word of the lane is presented until it has transferred.
 * A configuration word with target 1 writes the top registers when the parser
-  reaches it.
+  takes it from the FIFO, even while an earlier word of the lane still waits
+  at the slice port.
 
 The following words are format errors. They are dropped and flag the lane in
 the next frame summary: kind 00, kind 11 with target 2 or 3, and kind 11 with
@@ -179,9 +180,10 @@ Configuration words with target 1 address the top registers with bits 43:32.
 
 Writes to other addresses are ignored and are not format errors. A write
 applies to the next word of its own lane, and in every other lane to the words
-that its parser handles from the second cycle after the write. When several lanes write
-``LANE_ENABLE`` in the same cycle, the write of the lowest-numbered lane
-takes effect.
+that its parser takes from the FIFO from the third cycle after the writing
+parser took the write. When several lanes write ``LANE_ENABLE`` in the same
+cycle, only the lowest-numbered lane's write takes effect, also for the next
+word of each other writing lane.
 
 Lane FIFO, drops and flags
 --------------------------
@@ -193,7 +195,8 @@ more entries are in use and drops a marker or configuration word only when all
 including a kind 00 word.
 
 * Every dropped event pair is counted in the lane's drop counter (16 bits,
-  wrapping) and reported in the frame summaries.
+  wrapping) and reported in the frame summaries. A kind 00 word dropped at the
+  FIFO is counted as a dropped event pair and is not a format error.
 * A dropped marker or configuration word sets the lane's bit in the
   control-dropped field of the next summary.
 * A format error sets the lane's bit in the format-error field of the next
@@ -348,7 +351,7 @@ Slice ports
      - 32
      - Event 1 in bits 31:16 and event 0 in bits 15:0 (pixel 15:12 and
        timestamp 11:0 of each half), or the frame number in bits 11:0 of a
-       marker.
+       marker. Bits 31:12 are ignored for a marker.
    * - ``ev_mask``
      - in
      - 2
@@ -385,9 +388,12 @@ Slice ports
 The slice offers one port slot at a time. In a slot exactly one of
 ``ev_ready`` and ``cfg_ready`` is high for one cycle, and no slot is offered in
 the cycle after one, so the slice takes at most one word per two cycles over
-both ports, which at one pair per word is one event per cycle. When words wait
-at both ports, the configuration port gets the slot, except that the first slot
-after an edge update goes to the event port. No slot is offered while a word
+both ports, which at one pair per word is one event per cycle. A word waits
+for a slot when it has been valid since at least two cycles before the slot.
+When words wait at both ports, the configuration port gets the slot, except
+that the first slot after an edge update goes to the event port. Apart from
+that first slot, a word that waits alone at its port gets the slot. With no
+word waiting, the port offered is free. No slot is offered while a word
 that has transferred is still waiting to be admitted. A pair is admitted only
 when each bank that its valid events target counts at most 9 events, where a
 bank's count holds the events admitted to it less those whose release it
@@ -439,7 +445,12 @@ later event of the pixel and the set from which the next update starts.
 Configuration words and event words take effect in the order of their
 transfers. Events that transferred before a commit are binned with the old set,
 and events after it with the new set. Every configuration word takes one port
-slot, the place of one event pair.
+slot, the place of one event pair, also in a run of configuration words. The
+slot two cycles after a transfer is decided
+before the sender's next word can be seen, and it goes to the port of that
+transfer unless a word waits at the other port. The first configuration word
+after event words, and the first event word after configuration words,
+therefore each spend one more slot.
 
 Edge-table word
 ---------------
@@ -572,13 +583,15 @@ the previous frame's clear and export have finished. A marker
 that transfers earlier is held until then, and the words behind it wait. The
 update starts in the cycle of acceptance. From then on ``ev_ready`` and
 ``cfg_ready`` are low until every pixel's next set has been written and the
-slots have swapped. The first slot then goes to the event port, and
-``ev_ready`` is high no later than 280 cycles after acceptance with
-``SCAN_LANES`` = 4, or 540 cycles with ``SCAN_LANES`` = 2. The
-figure ``edge_update_cycles`` counts from acceptance to ``ev_ready`` high, and
-the slice bench reports separately any cycles a marker was held. Acceptance is
-the cycle before the back end's ``marker_seen`` pulse (see the Design plan,
-section Slice internal interface).
+slots have swapped. The first slot then goes to the event port. ``ev_ready``
+is high no later than 280 cycles after the cycle in which the marker
+transferred at ``ev_`` with ``SCAN_LANES`` = 4, or 540 cycles with
+``SCAN_LANES`` = 2, any wait for bank room included, for a marker sent 256
+cycles or more after the previous update ended and after the previous frame's
+last record has left ``res_``. The figure ``edge_update_cycles`` counts from
+the marker's transfer to ``ev_ready`` high. Acceptance is the cycle before the
+back end's ``marker_seen`` pulse (see the Design plan, section Slice internal
+interface).
 
 The previous frame's clear ends no later than 256 cycles after ``ev_ready``
 returned from its update, and its export ends when its last record has left
@@ -625,8 +638,9 @@ synchronized inside. Both clocks must run while either reset is low.
      - Leaves running
    * - ``core_rst_n``
      - All ``core_clk`` logic: slices, lane parsers, ``LANE_ENABLE``,
-       collector, summary state, output stage, the read side of each lane
-       FIFO and its reported drop count. Through a synchronizer into
+       collector, summary state with the flags recorded for the next summary,
+       output stage, the read side of each lane FIFO and its reported drop
+       count. Through a synchronizer into
        ``fe_clk`` it also clears each FIFO's write side with its lane input
        register, drop counter and control-drop flag.
      - The ``fe_clk`` reset synchronizer.
@@ -636,7 +650,9 @@ synchronized inside. Both clocks must run while either reset is low.
        into ``core_clk`` it also clears each FIFO's read side and reported drop
        count.
      - Slices, lane parsers (a word already taken from a FIFO is still
-       delivered), ``LANE_ENABLE``, collector, summary state and output stage.
+       delivered), ``LANE_ENABLE``, collector, summary state, the
+       control-dropped and format-error flags recorded for the next summary,
+       and output stage.
 
 After either reset every lane FIFO is empty. A word that was in a FIFO when the
 reset arrived is delivered once and complete, or it is lost. Lost words are not

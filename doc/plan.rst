@@ -636,7 +636,9 @@ The allotment between the halves is tighter, with 1 cycle to ``marker_seen``,
 272 (532) in the back end and 1 to reopen, or 274 (534) cycles in all. The
 stage estimates are 6 (2) cycles over it, because a queue that freezes with all
 8 entries taken needs 8 probes, so the tail has to come in under its estimate.
-The limit that is checked is the 280 (540) of the Interface specification. The
+The limit that is checked is the 280 (540) of the Interface specification,
+counted from the marker's transfer at ``ev_``, so a wait for bank room before
+acceptance counts against it. The
 slice bench reports ``FIGURE edge_update_cycles`` as the worst frame of a run,
 including a frame whose last events all go to one bank in distinct words, which
 freezes all 8 entries of that bank's queue, and ``FIGURE scan_lanes``.
