@@ -45,12 +45,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=dp_stall",
+      "+test=dp_stall,summary_order",
       "+test=fe_fast",
       "+test=overflow",
-      "+test=config",
+      "+test=config,config_rate,top_write_rate",
       "+test=missing_marker",
-      "+test=resets",
+      "+test=resets,fe_reset_flags",
       "+test=random_start +seed=5 +verilator+rand+reset+2",
       "+test=pressure",
       "+test=frozen",

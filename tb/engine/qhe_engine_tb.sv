@@ -157,6 +157,22 @@ module qhe_engine_tb;
   longint       summaries_seen = 0;
   longint       beats_seen = 0;
 
+  // Frame summaries checked by the rules of the specification, applied to every record in the order it leaves
+  bit           rule_check = 1'b0;
+  bit           rule_pending;
+  int           rule_frame;
+  logic [7:0]   rule_done;
+  logic [7:0]   rule_missing;
+  bit           rule_next;
+  int           rule_next_frame;
+  logic [7:0]   rule_next_done;
+  logic [7:0]   rule_beyond;
+  int           rule_summary_frame [$];
+  logic [7:0]   rule_summary_missing [$];
+  logic [127:0] rule_last_head = '0;
+  int           order_frame = -1;
+  int           order_hits = 0;
+
   // Traffic statistics
   int     peak_time [LANES][PIXELS];
   int     peak_width [LANES][PIXELS];
@@ -323,6 +339,7 @@ module qhe_engine_tb;
     pixel = int'(head[122:119]);
     frame = int'(head[118:107]);
     records_seen++;
+    if (rule_check) rule_record(head);
     if (head[85:84] != 2'b00) fail($sformatf("slice %0d record head bits 85:84 not zero: %h", slice, head));
     if (tail[125:96] != '0) fail($sformatf("slice %0d record tail bits 125:96 not zero: %h", slice, tail));
     if (collecting[slice] && frame != collect_frame[slice]) begin
@@ -488,6 +505,10 @@ module qhe_engine_tb;
     for (int lane = 0; lane < LANES; lane++) drops_reported[lane] += int'(beat[8*lane +: 8]);
     $display("%0t summary frame %0d missing %02h control %02h format %02h drops %h",
              $time, frame, beat[113:106], beat[105:98], beat[97:90], beat[63:0]);
+    if (rule_check) begin
+      rule_summary(beat);
+      return;
+    end
     if (summary_queue.size() == 0) begin
       fail($sformatf("summary %h was not expected", beat));
       return;
@@ -1650,6 +1671,339 @@ module qhe_engine_tb;
     end
   endtask
 
+  // Slice configuration at the full lane rate. Whole sets go to distinct pixels of the current slot and any
+  // remainder is a partial set with its commit, so that every word shows in the records. Words beyond 16
+  // sets go to an unused address first.
+  function automatic logic [255:0] clean_set();
+    logic [255:0] set;
+    set = random_set(1'b1);
+    set[255:244] = '0;
+    return set;
+  endfunction
+
+  function automatic void push_config_burst(int lane, int words);
+    logic [255:0] set;
+    int           whole;
+    int           rest;
+    int           pixel;
+    whole = (words / 9 < PIXELS) ? words / 9 : PIXELS;
+    rest = words - 9 * whole;
+    pixel = $urandom_range(PIXELS - 1);
+
+    // Fill words without effect
+    if (whole == PIXELS || rest < 2) begin
+      for (int i = 0; i < rest; i++) push_slice_config(lane, 'h7F, $urandom());
+      rest = 0;
+    end
+
+    // Commit whole sets, then the partial one
+    for (int i = 0; i < whole; i++) begin
+      set = clean_set();
+      for (int stage = 0; stage < 8; stage++) push_slice_config(lane, 'h08 + stage, set[32*stage +: 32]);
+      push_slice_config(lane, 'h10, {27'h0, 1'b0, 4'(pixel)});
+      pixel = (pixel + 1) % PIXELS;
+    end
+    if (rest != 0) begin
+      set = clean_set();
+      for (int stage = 0; stage < rest - 1; stage++) push_slice_config(lane, 'h08 + stage, set[32*stage +: 32]);
+      push_slice_config(lane, 'h10, {27'h0, 1'b0, 4'(pixel)});
+    end
+  endfunction
+
+  task automatic test_config_rate();
+    summary_expect entry;
+    int            lengths[3] = '{16, 150, 40};
+    foreach (lengths[i]) begin
+      int words;
+      words = lengths[i];
+      $display("%0t config_rate: %0d slice configuration words on every lane at one a cycle", $time, words);
+      for (int lane = 0; lane < LANES; lane++) begin
+        push_config_burst(lane, words);
+        push_idle(lane, 2 * words + 50);
+        push_marker(lane, 40 + i, 1'b0);
+      end
+      entry = expect_summary(40 + i, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      wait_quiet(6000, "config_rate");
+
+      // Let the clear and export of the update end before the next burst
+      push_idle_all(GAP_CYCLES);
+      drain_lanes();
+    end
+  endtask
+
+  // Frames of the short tests, in words a lane
+  localparam int SHORT_WORDS = 100;
+
+  // Top register writes without effect at the full lane rate
+  function automatic void push_top_burst(int lane, int words);
+    for (int i = 0; i < words; i++) push_raw(lane, top_config_word($urandom_range(1, 'hFFF), $urandom()));
+  endfunction
+
+  task automatic test_top_write_rate();
+    summary_expect entry;
+    $display("%0t top_write_rate: 24 top register writes on lane 3", $time);
+    push_top_burst(3, 24);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_idle(lane, (lane == 3) ? 8 : 32);
+      push_marker(lane, 0, 1'b0);
+    end
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(4000, "top_write_rate 24");
+    push_idle_all(GAP_CYCLES);
+
+    $display("%0t top_write_rate: 64 top register writes on every lane", $time);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_top_burst(lane, 64);
+      push_idle(lane, 8);
+      push_marker(lane, 1, 1'b0);
+    end
+    entry = expect_summary(1, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+
+    // Traffic after the bursts must still reach the slices
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    push_markers_all(2);
+    entry = expect_summary(2, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    wait_quiet(6000, "top_write_rate 64");
+  endtask
+
+  // Recorded lane flags across a lane reset
+  task automatic test_fe_reset_flags();
+    summary_expect entry;
+    summary_expect flagged;
+    longint        beats_before;
+
+    // Format error on idle lane 2, then a lane reset before the next summary
+    $display("%0t fe_reset_flags: frame 0", $time);
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    push_markers_all(0);
+    entry = expect_summary(0, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(6000, "fe_reset_flags frame 0");
+    $display("%0t fe_reset_flags: format error on lane 2, lane reset 500 cycles later", $time);
+    push_raw(2, {2'b11, 2'b10, 12'h000, 32'h0});
+    push_idle_all(500);
+    drain_lanes();
+    pulse_fe_reset(0.3);
+    push_idle_all(50);
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    push_markers_all(1);
+    entry = expect_summary(1, 8'hFF, 8'h00, 8'h00, 8'h04, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(6000, "fe_reset_flags frame 1");
+
+    // Marker 3 is held in every slice behind the export of frame 2, so lane 3's FIFO fills with slice words
+    // to an unused address and drops its marker of frame 4
+    $display("%0t fe_reset_flags: dp_ready low, lane 3 drops a marker", $time);
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    drain_lanes();
+    ready_pct = 0;
+    push_markers_all(2);
+    flagged = expect_summary(2, 8'hFF, 8'h00, 8'h08, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_markers_all(3);
+    entry = expect_summary(3, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(20);
+    for (int i = 0; i < 16; i++) push_raw(3, slice_config_word('h7F, $urandom()));
+    push_marker(3, 4, 1'b1);
+    drain_lanes();
+    beats_before = beats_seen;
+
+    // Reset the lanes 400 cycles later, then release the output
+    wait_core(400);
+    if (dp_valid !== 1'b1) fail("fe_reset_flags: no beat waiting at the output while dp_ready is low");
+    $display("%0t fe_reset_flags: lane reset with every lane idle", $time);
+    pulse_fe_reset(0.3);
+    wait_core(100);
+    if (beats_seen != beats_before) fail("fe_reset_flags: beats moved while dp_ready was low");
+    ready_pct = 100;
+    wait_summaries(4000, "fe_reset_flags release");
+
+    // Lane 3 closes frame 4 with its marker of frame 5
+    push_idle_all(GAP_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_events(lane, SHORT_WORDS, 100, 1'b1);
+      if (lane != 3) push_marker(lane, 4, 1'b0);
+      else push_idle(lane, 1);
+    end
+    entry = expect_summary(4, 8'hFF, 8'h08, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    push_markers_all(5);
+    entry = expect_summary(5, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(8000, "fe_reset_flags");
+    if (!flagged.arrived || flagged.received[98 + 3] !== 1'b1)
+      fail("fe_reset_flags: no summary after the lane reset flags lane 3 in control-dropped");
+  endtask
+
+  function automatic void rule_clear();
+    rule_pending = 1'b0;
+    rule_frame = 0;
+    rule_done = '0;
+    rule_missing = '0;
+    rule_next = 1'b0;
+    rule_next_frame = 0;
+    rule_next_done = '0;
+    rule_beyond = '0;
+    rule_summary_frame.delete();
+    rule_summary_missing.delete();
+  endfunction
+
+  function automatic void rule_close();
+    logic [7:0] enable;
+    foreach (lane_enabled[lane]) enable[lane] = lane_enabled[lane];
+    while (rule_pending && ((rule_done | ~enable) == 8'hFF)) begin
+      rule_summary_frame.push_back(rule_frame);
+      rule_summary_missing.push_back(rule_missing & enable);
+      if (rule_next) begin
+        rule_frame = rule_next_frame;
+        rule_done = rule_next_done | rule_beyond;
+        rule_missing = rule_beyond & ~rule_next_done;
+      end else begin
+        rule_pending = 1'b0;
+        rule_done = '0;
+        rule_missing = '0;
+      end
+      rule_next = 1'b0;
+      rule_next_done = '0;
+      rule_beyond = '0;
+    end
+  endfunction
+
+  function automatic void rule_record(logic [127:0] head);
+    int slice;
+    int frame;
+    slice = int'(head[125:123]);
+    frame = int'(head[118:107]);
+
+    // Note the order that the summary_order test aims at
+    if (order_frame >= 0 && rule_last_head[86] && int'(rule_last_head[125:123]) == 0 &&
+        int'(rule_last_head[118:107]) == order_frame && slice == 2 && frame == order_frame + 2 && head[86]) begin
+      order_hits++;
+      $display("%0t summary_order: slice 2's last record of frame %0d right after slice 0's last of frame %0d",
+               $time, frame, order_frame);
+    end
+    rule_last_head = head;
+
+    if (!rule_pending) begin
+      rule_pending = 1'b1;
+      rule_frame = frame;
+    end
+    if (frame == rule_frame) begin
+      if (head[86]) rule_done[slice] = 1'b1;
+    end else begin
+      if (!rule_done[slice]) begin
+        rule_done[slice] = 1'b1;
+        rule_missing[slice] = 1'b1;
+      end
+      if (!rule_next) begin
+        rule_next = 1'b1;
+        rule_next_frame = frame;
+      end
+      if (frame == rule_next_frame) begin
+        if (head[86]) rule_next_done[slice] = 1'b1;
+      end else begin
+        rule_beyond[slice] = 1'b1;
+      end
+    end
+    rule_close();
+  endfunction
+
+  function automatic void rule_summary(logic [127:0] beat);
+    summary_expect entry;
+    int            frame;
+    frame = int'(beat[125:114]);
+    entry = new();
+    entry.check_drops = 1'b0;
+    entry.received = beat;
+    entry.arrived = 1'b1;
+    if (rule_summary_frame.size() == 0) begin
+      fail($sformatf("summary of frame %0d while the rules have no complete frame", frame));
+    end else begin
+      entry.frame = rule_summary_frame.pop_front();
+      entry.missing = rule_summary_missing.pop_front();
+      if (frame != entry.frame || beat[113:106] != entry.missing)
+        fail($sformatf("summary of frame %0d missing %02h, the rules give frame %0d missing %02h", frame,
+                       beat[113:106], entry.frame, entry.missing));
+    end
+    summary_log.push_back(entry);
+    if (beat[105:90] != '0 || beat[89:64] != '0)
+      fail($sformatf("summary %h flags lanes or sets bits 89:64", beat));
+  endfunction
+
+  // Wait for every record and every summary that the rules give
+  task automatic wait_rule_quiet(int limit_cycles, string what);
+    int waited;
+    waited = 0;
+    drain_lanes();
+    while ((records_due() || rule_summary_frame.size() != 0) && waited < limit_cycles) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (records_due() || rule_summary_frame.size() != 0)
+      fail($sformatf("%s: records or summaries still due after %0d cycles", what, limit_cycles));
+  endtask
+
+  function automatic void push_markers_except(int frame, int skip);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != skip) push_marker(lane, frame, 1'b0);
+      else push_idle(lane, 1);
+    end
+  endfunction
+
+  // Slice 0 is held a frame behind while slice 2, in the other half of the collector, runs two frames ahead.
+  // Both export behind dp_ready low, so that on release the root alternates between them and slice 2's last
+  // record of its frame can leave right after slice 0's record that completes the pending frame.
+  task automatic test_summary_order();
+    int ready_after[2] = '{100, 40};
+    rule_check = 1'b1;
+    rule_clear();
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      base = 220 + 10 * round;
+      $display("%0t summary_order: round %0d, frames %0d to %0d, dp_ready %0d%% after the stall", $time, round,
+               base, base + 3, ready_after[round]);
+
+      // Slices 1 to 7 finish the pending frame and all but slice 2 the next one
+      for (int lane = 1; lane < LANES; lane++) push_marker(lane, base, 1'b0);
+      push_idle_all(GAP_CYCLES);
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (lane != 2) push_marker(lane, base + 1, 1'b0);
+      end
+      wait_rule_quiet(4000, "summary_order setup");
+      push_idle_all(GAP_CYCLES);
+      drain_lanes();
+
+      // Slice 0 closes the pending frame while slice 2 closes the frame after next, both behind a stall
+      ready_pct = 0;
+      order_frame = base;
+      push_marker(0, base, 1'b0);
+      push_idle(2, 2);
+      push_marker(2, base + 2, 1'b0);
+      drain_lanes();
+      wait_core(1600);
+      ready_pct = ready_after[round];
+      wait_rule_quiet(4000, "summary_order release");
+      ready_pct = 100;
+      order_frame = -1;
+
+      // Every slice catches up
+      push_idle_all(GAP_CYCLES);
+      push_marker(0, base + 1, 1'b0);
+      push_idle_all(GAP_CYCLES);
+      push_markers_except(base + 2, 2);
+      push_idle_all(GAP_CYCLES);
+      push_markers_all(base + 3);
+      push_idle_all(GAP_CYCLES);
+      wait_rule_quiet(6000, "summary_order catch-up");
+    end
+    if (order_hits == 0)
+      fail("summary_order: no round gave slice 2's last record right after the record that completed the frame");
+    $display("summary_order: %0d of 2 rounds gave the aimed order", order_hits);
+    rule_check = 1'b0;
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -1659,97 +2013,138 @@ module qhe_engine_tb;
     $finish;
   end
 
-  // One process for each test, started by the main sequence after power-up
-  bit test_started = 1'b0;
-  bit test_ended = 1'b0;
+  // One process for each test, started by the main sequence after power-up. A run can name several tests,
+  // separated by commas, which start one after another, each from a core and lane reset.
+  string current_test = "";
+  bit    test_ended = 1'b0;
   initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload(4);
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "workload";
+    wait (current_test == name);
+    test_workload(4);
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "dp_stall") begin
-      test_dp_stall();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "dp_stall";
+    wait (current_test == name);
+    test_dp_stall();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "fe_fast") begin
-      test_fe_fast();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "fe_fast";
+    wait (current_test == name);
+    test_fe_fast();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "overflow") begin
-      test_overflow();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "overflow";
+    wait (current_test == name);
+    test_overflow();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "config") begin
-      test_config();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "config";
+    wait (current_test == name);
+    test_config();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "missing_marker") begin
-      test_missing_marker();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "missing_marker";
+    wait (current_test == name);
+    test_missing_marker();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "resets") begin
-      test_resets();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "resets";
+    wait (current_test == name);
+    test_resets();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "random_start") begin
-      test_random_start();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "random_start";
+    wait (current_test == name);
+    test_random_start();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "pressure") begin
-      test_pressure();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "pressure";
+    wait (current_test == name);
+    test_pressure();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "frozen") begin
-      test_frozen();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "frozen";
+    wait (current_test == name);
+    test_frozen();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "merge_release") begin
-      test_merge_release();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "merge_release";
+    wait (current_test == name);
+    test_merge_release();
+    test_ended = 1'b1;
   end
   initial begin
-    wait (test_started);
-    if (test_name == "long_frame") begin
-      test_long_frame();
-      test_ended = 1'b1;
-    end
+    string name;
+    name = "long_frame";
+    wait (current_test == name);
+    test_long_frame();
+    test_ended = 1'b1;
   end
+
+  initial begin
+    string name;
+    name = "config_rate";
+    wait (current_test == name);
+    test_config_rate();
+    test_ended = 1'b1;
+  end
+  initial begin
+    string name;
+    name = "top_write_rate";
+    wait (current_test == name);
+    test_top_write_rate();
+    test_ended = 1'b1;
+  end
+  initial begin
+    string name;
+    name = "summary_order";
+    wait (current_test == name);
+    test_summary_order();
+    test_ended = 1'b1;
+  end
+  initial begin
+    string name;
+    name = "fe_reset_flags";
+    wait (current_test == name);
+    test_fe_reset_flags();
+    test_ended = 1'b1;
+  end
+  function automatic void split_tests(string names, ref string tests[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // Main sequence
   initial begin
-    real period;
+    real   period;
+    string tests[$];
     $timeformat(-9, 1, " ns", 0);
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
@@ -1794,13 +2189,28 @@ module qhe_engine_tb;
     join_none
 
     power_up(test_name == "random_start");
-    // Each test runs in a process of its own (below), so that the simulator
+
+    // Run each test in a process of its own (above), so that the simulator
     // compiles each into a function of its own rather than one for all tests
-    if (!(test_name inside {"workload", "dp_stall", "fe_fast", "overflow", "config", "missing_marker", "resets", "random_start", "pressure", "frozen", "merge_release", "long_frame"}))
-      fail($sformatf("unknown test %s", test_name));
-    else begin
-      test_started = 1'b1;
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (!(tests[i] inside {"workload", "dp_stall", "fe_fast", "overflow", "config", "missing_marker", "resets",
+                             "random_start", "pressure", "frozen", "merge_release", "long_frame", "config_rate",
+                             "top_write_rate", "summary_order", "fe_reset_flags"})) begin
+        fail($sformatf("unknown test %s", tests[i]));
+        break;
+      end
+      if (i > 0) begin
+        $display("%0t test %s done, resetting the engine for test %s", $time, tests[i-1], tests[i]);
+        drain_lanes();
+        ready_pct = 100;
+        restart_models();
+        power_up(1'b0);
+      end
+      test_ended = 1'b0;
+      current_test = tests[i];
       wait (test_ended);
+      current_test = "";
     end
     if (!measure_drops) check_drops();
     $display("%0t test %s: %0d records, %0d summaries, %0d errors", $time, test_name, records_seen, summaries_seen,
