@@ -156,9 +156,10 @@ $(B)/6_eco.inputs: $(B)/6_route.odb FORCE
 	$(call stamp,$(B)/6_route.odb $(SDC) $(FLOW_SCRIPTS) $(LATE_SCRIPTS) flow/stages/eco.tcl $(ROUTER_HOOKS),$(LAYOUT_THREADS))
 
 $(B)/6_eco.odb: $(B)/6_eco.inputs
-	@echo "make: ECO of $(LEVEL): clock branches, then hold"
+	@echo "make: ECO of $(LEVEL): clock branches, port register balance, then hold"
 	$(call run_eco,clock,6_route,6_eco_clock)
-	$(call run_eco,hold,6_eco_clock,6_eco)
+	$(call run_eco,balance,6_eco_clock,6_eco_balance)
+	$(call run_eco,hold,6_eco_balance,6_eco)
 
 $(B)/6_eco.def: $(B)/6_eco.odb
 

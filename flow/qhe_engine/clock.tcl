@@ -19,10 +19,14 @@ foreach region [$block getRegions] {
 
 # Build both trees from the ports at the south centre. Each slice's clock pin
 # is a sink that brings its own insertion delay from the slice's view, so the
-# tree reaches the slice pins early by that much.
+# tree reaches the slice pins early by that much. No tree wire may run over
+# 70 um, so that a branch from the band to the south strip goes down a channel
+# with buffers on the way, not over a slice: a 155 um wire over a slice gave
+# 65 ps of slew at typical against the 54 ps rule, and no buffer can sit on it.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 70
 
 # Give every clock net double width and spacing on M4 and above
 create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
@@ -169,9 +173,10 @@ set port_registers [dict create \
 
 # Delay the fe_clk leaves that arrive well ahead of the lane registers. The
 # strip's leaves run along 700 um of the south edge, so the lane registers
-# come some 30 ps after the FIFO registers at the slow corner, and the port
-# budgets count from the mean of all of them. A buffer on a leaf adds about
-# 25 ps at the slow corner.
+# come some 20 to 30 ps after the FIFO registers at the slow corner, and the
+# port budgets count from the mean of all of them. A buffer on a leaf adds
+# about 25 ps at the slow corner. The step runs when the lane registers are
+# late on average or the latest of them comes near the 30 ps rule.
 set fe_arrivals [register_arrivals fe_clk max]
 set fe_mean [mean_of [dict values $fe_arrivals]]
 set port_arrivals {}
@@ -181,8 +186,9 @@ foreach name [dict get $port_registers fe_clk] {
   }
 }
 set port_mean [mean_of $port_arrivals]
-flow_step "clock: fe_clk port registers [format %.1f [expr {$port_mean - $fe_mean}]] ps from the mean at slow on average"
-if {$port_mean - $fe_mean > 20.0} {
+set port_latest [tcl::mathfunc::max {*}$port_arrivals]
+flow_step "clock: fe_clk port registers [format %.1f [expr {$port_mean - $fe_mean}]] ps from the mean at slow on average, [format %.1f [expr {$port_latest - $fe_mean}]] ps at the latest"
+if {$port_mean - $fe_mean > 20.0 || $port_latest - $fe_mean > 25.0} {
   set leaves [dict create]
   dict for {name arrival} $fe_arrivals {
     set net [[[$block findInst $name] findITerm CLK] getNet]

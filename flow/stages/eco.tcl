@@ -1,4 +1,4 @@
-# ECO on the routed layout: clock branches, then hold
+# ECO on the routed layout: clock branches, port register balance, then hold
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/lib/common.tcl
@@ -13,7 +13,7 @@ set input $::env(ECO_INPUT)
 # Time one corner alone, as sign-off does. With several corners loaded, the
 # port budgets count from a reference register picked for all of them, and
 # fast-corner hold at the lane inputs read 21 ps better than alone.
-set corner [dict get {extract typical clock typical hold fast} $step]
+set corner [dict get {extract typical clock typical balance typical hold fast} $step]
 flow_read_libs $corner
 read_db $out/$input.odb
 
@@ -112,6 +112,90 @@ if {$step eq "clock"} {
     }
   }
   set output 6_eco_clock
+} elseif {$step eq "balance"} {
+  # Delay the clock leaves whose port registers come early against the mean
+  # of their clock's port registers, the reference of the 30 ps rule. The
+  # tree is balanced on estimates before routing, and the routed wires left
+  # the lane registers at one end of the south strip 40 ps before those at
+  # the other, or behind the detour of a split branch. A leaf gets up to
+  # three buffers, each taken at 18 ps, until every register is within 20 ps
+  # of the mean that the buffers make.
+  set balance_step 18.0
+  set balance_aim 20.0
+  set balance_count 0
+  foreach {clock pattern} {core_clk dp_* fe_clk fe_lane_*} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      dict set arrivals [string map {\\ ""} [get_name [get_property $pin instance]]] [expr {($early + $late) / 2.0}]
+    }
+    set pins {}
+    set inputs [get_ports -quiet $pattern -filter "direction == input"]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    if {[llength $inputs] > 0} {
+      lappend pins {*}[get_fanout -from $inputs -endpoints_only]
+    }
+    if {[llength $outputs] > 0} {
+      lappend pins {*}[get_fanin -to $outputs -startpoints_only]
+    }
+    set leaves [dict create]
+    foreach name [lsort -unique [lmap pin $pins {string map {\\ ""} [get_name [get_property $pin instance]]}]] {
+      if {[dict exists $arrivals $name]} {
+        dict lappend leaves [[[[$block findInst $name] findITerm CLK] getNet] getName] [dict get $arrivals $name]
+      }
+    }
+    if {[dict size $leaves] == 0} {
+      error "eco: no port register found on $clock"
+    }
+
+    # Add a buffer to the earliest leaf while any register lies outside the
+    # aim, also where a late leaf sets the spread
+    set added [dict create]
+    dict for {net values} $leaves {
+      dict set added $net 0
+    }
+    while {1} {
+      set shifted {}
+      dict for {net values} $leaves {
+        foreach value $values {
+          lappend shifted [expr {$value + [dict get $added $net] * $balance_step}]
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$shifted] / [llength $shifted]}]
+      set earliest ""
+      set spread 0.0
+      dict for {net values} $leaves {
+        foreach value $values {
+          set offset [expr {$value + [dict get $added $net] * $balance_step - $mean}]
+          set spread [expr {max($spread, abs($offset))}]
+          if {[dict get $added $net] < 3 && ($earliest eq "" || $offset < $earliest_offset)} {
+            set earliest $net
+            set earliest_offset $offset
+          }
+        }
+      }
+      if {$spread <= $balance_aim || $earliest eq ""} {
+        break
+      }
+      dict incr added $earliest
+    }
+    flow_step "eco: $clock port registers within [format %.1f $spread] ps of their mean by estimate"
+    dict for {net count} $added {
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+          -buffer_name clkbuf_balance_$balance_count -net_name clknet_balance_$balance_count
+        incr balance_count
+      }
+      if {$count > 0} {
+        flow_step "eco: $clock leaf $net delayed by $count buffers"
+      }
+    }
+  }
+  set output 6_eco_balance
 } else {
   # Repair hold on the extracted wires, with a margin for the new wires
   set before [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -164,7 +248,7 @@ if {$step eq "clock"} {
   }
   puts $figures "clock_slew_typical_ps [format %.1f $slew]"
   flow_step "eco: clock slew at typical [format %.1f $slew] ps at $slew_pin"
-} else {
+} elseif {$step eq "hold"} {
   set after [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts $figures "hold_slack_before_ps [format %.1f $before]"
   puts $figures "hold_slack_after_ps [format %.1f $after]"
