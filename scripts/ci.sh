@@ -61,7 +61,7 @@ require() {
 
 # Pin the thread counts of every make call in a lane, the test scripts' own included
 lane_threads() {
-  export MAKEFLAGS="${MAKEFLAGS:-} SYNTH_THREADS=$1 LAYOUT_THREADS=$1 SCAN_THREADS=$1 XPROP_THREADS=$1 TARGETS_THREADS=$1"
+  export MAKEFLAGS="${MAKEFLAGS:-} SYNTH_THREADS=$1 LAYOUT_THREADS=$1 SCAN_THREADS=$1 XPROP_THREADS=$1 TARGETS_THREADS=$1 SUMMARY_THREADS=$1"
   export TARGETS_THREADS="$1"
 }
 
@@ -78,6 +78,9 @@ simulation_lane() {
 
   # Check the reference model against the worked examples
   step model "$make_command" model-test
+
+  # Check the collector root's frame summaries against the frame rules
+  step summary_order "$make_command" summary-order
 
   # Check that no control output is unknown after reset, and plant missing resets
   step xprop_slice "$make_command" LEVEL=qhe_slice VIEW=rtl xprop
@@ -120,7 +123,7 @@ flow_lane() {
   step scan_faults require build/qhe_slice/3_gplace.v bash tests/scan/broken_chain.sh build/qhe_slice/3_gplace.v
 }
 
-steps=(engine_bench model xprop_slice xprop_engine xprop_faults slice_bench
+steps=(engine_bench model summary_order xprop_slice xprop_engine xprop_faults slice_bench
   flow engine_synth slice_early engine_early equiv targets target_faults scan scan_faults)
 
 # Start the lanes and wait for all three

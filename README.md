@@ -128,7 +128,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, the design, bench, coverage and
+It runs the reference model's self-test, the collector root's bench of the
+frame summary order (`make summary-order`), the design, bench, coverage and
 mutant checks of both levels, synthesis of both levels, the slice through
 global placement with the flow's checks, the early constraint checks,
 equivalence of the placed slice netlist against the RTL, the floorplan and
