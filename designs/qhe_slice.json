@@ -41,7 +41,8 @@
       "+test=resets +seed=7",
       "+test=random +seed=8",
       "+test=corners +seed=9",
-      "+test=full_queue +seed=10"
+      "+test=full_queue +seed=10",
+      "+test=config_rate +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,6 +36,7 @@ module qhe_slice_bench #(
   localparam int INIT_CYCLES = 256;
   localparam int RESET_LATENCY = 2;
   localparam int CLEAR_ALLOWANCE = 300;
+  localparam int HOLD_WINDOW = 256;
   localparam int PRIORITY_LATENCY = 2;
   localparam int RECORD_BUFFER_BEATS = 0;
   localparam int STALL_LIMIT = 4000;
@@ -55,12 +56,14 @@ module qhe_slice_bench #(
     logic [1:0]  mask;
     int          not_before;
     bit          frame_start;
+    int          order;
   } event_item_t;
 
   typedef struct {
     logic [7:0]  addr;
     logic [31:0] data;
     int          not_before;
+    int          order;
   } config_item_t;
 
   // Run options
@@ -125,10 +128,10 @@ module qhe_slice_bench #(
   bit update_active = 0;
   int update_frame;
   int marker_arrival = 0;
-  int marker_accept = 0;
+  int marker_transfer = 0;
   bit marker_export_pending = 0;
   int offered_marker_arrival = 0;
-  bit offered_marker_export_pending = 0;
+  bit count_every_frame = 0;
   bit update_saw_low = 0;
   int last_update_end = -100000;
   bit first_slot_after_update = 0;
@@ -153,6 +156,15 @@ module qhe_slice_bench #(
   int saturate_property[int];
   logic [127:0] received_head;
   int explicit_checked = 0;
+
+  // Words in lane order: a word with a nonzero order waits for every lower one on the other port
+  bit ordered_stream = 0;
+  int stream_order = 0;
+
+  // Port transfers logged for the slot measurements
+  bit log_transfers = 0;
+  int logged_cycles[$];
+  bit logged_config[$];
 
   // Throughput over the traffic windows
   bit window_open = 0;
@@ -264,11 +276,12 @@ module qhe_slice_bench #(
     window_open = 0;
   endfunction
 
-  // Marker accepted at the port
+  // Marker transferred at the port
   function automatic void accept_marker(int frame);
     if (update_active) fail($sformatf("marker of frame %0d accepted during the update of frame %0d", frame,
                                       update_frame));
-    if (outstanding_beats() > RECORD_BUFFER_BEATS) begin
+    marker_export_pending = outstanding_beats() > RECORD_BUFFER_BEATS;
+    if (marker_export_pending) begin
       note($sformatf("marker of frame %0d taken at the port with %0d beats of the previous export unsent",
                      frame, outstanding_beats()));
     end
@@ -277,18 +290,22 @@ module qhe_slice_bench #(
     expected_frames.push_back(frame);
     update_active = 1;
     update_frame = frame;
-    marker_accept = cycle;
+    marker_transfer = cycle;
     marker_arrival = offered_marker_arrival;
-    marker_export_pending = offered_marker_export_pending;
     update_saw_low = 0;
   endfunction
 
   // Update finished: the ports have reopened
+  // The update counts from the marker's transfer edge to the edge that raised the ready, the one before this
+  // sample, so a wait for bank room inside the slice is included. A marker that transfers within HOLD_WINDOW
+  // cycles of the previous update's end, or before the previous frame's last record has left, can be held by
+  // that frame's clear or export, so its frame is reported apart from the figure.
   function automatic void finish_update();
-    int cycles = cycle - marker_accept;
-    int start = marker_arrival;
+    int ready_edge = cycle - 1;
+    int cycles = ready_edge - marker_transfer;
+    int start = marker_transfer;
     int effective;
-    bit waited = marker_export_pending || marker_arrival < last_update_end + CLEAR_ALLOWANCE;
+    bit held = marker_export_pending || marker_transfer < last_update_end + HOLD_WINDOW;
     if (SCAN_LANES == 4 && cycles >= 512) begin
       note($sformatf("update of frame %0d took %0d cycles, as a slice built with two scan lanes would", update_frame,
                      cycles));
@@ -297,7 +314,7 @@ module qhe_slice_bench #(
       fail($sformatf("update of frame %0d done %0d cycles after the previous marker, before its clear and a scan could finish (%0d)",
                      update_frame, cycle - previous_accept, CLEAR_FLOOR + SCAN_WORDS));
     end
-    previous_accept = marker_accept;
+    previous_accept = marker_transfer;
     if (cycles < SCAN_WORDS) begin
       fail($sformatf("ev_ready back %0d cycles after the marker of frame %0d, before a scan of %0d words", cycles,
                      update_frame, SCAN_WORDS));
@@ -306,26 +323,30 @@ module qhe_slice_bench #(
       fail($sformatf("update of frame %0d done with %0d beats of the previous frame unsent", update_frame,
                      outstanding_beats() - 32));
     end
-    if (waited) begin
+    if (held) begin
       if (marker_export_pending && export_settled > start) start = export_settled;
-      if (last_update_end + CLEAR_ALLOWANCE > start) start = last_update_end + CLEAR_ALLOWANCE;
+      if (last_update_end + HOLD_WINDOW > start) start = last_update_end + HOLD_WINDOW;
     end
-    effective = cycle - start;
+    effective = ready_edge - start;
     if (effective > UPDATE_LIMIT) begin
-      fail($sformatf("update of frame %0d took %0d cycles from the marker's arrival at %0d (accepted %0d, ready %0d), limit %0d",
-                     update_frame, effective, marker_arrival, marker_accept, cycle, UPDATE_LIMIT));
+      fail($sformatf("update of frame %0d took %0d cycles from %0d (marker offered %0d, transferred %0d, ready %0d), limit %0d",
+                     update_frame, effective, start, marker_arrival, marker_transfer, ready_edge, UPDATE_LIMIT));
     end
-    if (waited) begin
+    if (held && count_every_frame) begin
+      fail($sformatf("frame %0d was sent within the previous frame's hold and is left out of the figure", update_frame));
+    end
+    if (held) begin
       waited_frames++;
       if (effective > worst_waited_update) worst_waited_update = effective;
-      $display("frame %0d: update %0d cycles after acceptance, %0d after the previous export and clear (marker waited %0d at the port)",
-               update_frame, cycles, effective, marker_accept - marker_arrival);
+      $display("frame %0d: update %0d cycles after the marker's transfer, %0d after the previous export and clear (marker offered %0d before its transfer)",
+               update_frame, cycles, effective, marker_transfer - marker_arrival);
     end else begin
       if (cycles > worst_update) worst_update = cycles;
-      $display("frame %0d: update %0d cycles after acceptance, %0d after arrival", update_frame, cycles, effective);
+      $display("frame %0d: update %0d cycles after the marker's transfer (offered %0d before it)", update_frame,
+               cycles, marker_transfer - marker_arrival);
     end
     update_active = 0;
-    last_update_end = cycle;
+    last_update_end = ready_edge;
     first_slot_after_update = 1;
     updates_done++;
     markers_pending--;
@@ -501,11 +522,11 @@ module qhe_slice_bench #(
     previous_res_data = res_data;
 
     // Update window; a waiting configuration word may reopen cfg_ready ahead of ev_ready
-    if (update_active && cycle > marker_accept) begin
+    if (update_active && cycle > marker_transfer) begin
       if (ev_ready !== 1'b1 && cfg_ready !== 1'b1) update_saw_low = 1;
-      if ((ev_ready === 1'b1 || cfg_ready === 1'b1) && (update_saw_low || cycle >= marker_accept + 2)) begin
+      if ((ev_ready === 1'b1 || cfg_ready === 1'b1) && (update_saw_low || cycle >= marker_transfer + 2)) begin
         finish_update();
-      end else if (cycle == marker_accept + 1) begin
+      end else if (cycle == marker_transfer + 1) begin
         if (event_fire || config_fire) begin
           early_transfers++;
           note("transfer in the cycle after the marker's acceptance");
@@ -523,6 +544,10 @@ module qhe_slice_bench #(
       fail($sformatf("event accepted while a configuration word waits since cycle %0d", config_pending_since));
     end
     if (event_fire || config_fire) first_slot_after_update = 0;
+    if (log_transfers && (event_fire || config_fire)) begin
+      logged_cycles.push_back(cycle);
+      logged_config.push_back(config_fire);
+    end
     if (config_fire) begin
       if (!config_presenting) begin
         fail("configuration transfer without a word offered");
@@ -561,6 +586,21 @@ module qhe_slice_bench #(
     end
   endfunction
 
+  function automatic int next_order();
+    if (!ordered_stream) return 0;
+    stream_order++;
+    return stream_order;
+  endfunction
+
+  // Lower-ordered word still waiting at the other port
+  function automatic bit config_before(int order);
+    return order > 0 && config_queue.size() > 0 && config_queue[0].order > 0 && config_queue[0].order < order;
+  endfunction
+
+  function automatic bit event_before(int order);
+    return order > 0 && event_queue.size() > 0 && event_queue[0].order > 0 && event_queue[0].order < order;
+  endfunction
+
   // Drive the ports for the next cycle
   function automatic void drive_cycle();
     int next = cycle + 1;
@@ -585,13 +625,10 @@ module qhe_slice_bench #(
 
     // Event port
     if (!event_presenting && event_queue.size() > 0 && event_queue[0].not_before <= next
-        && random_below(100) >= event_gap_percent) begin
+        && !config_before(event_queue[0].order) && random_below(100) >= event_gap_percent) begin
       item = event_queue[0];
       event_presenting = 1;
-      if (item.marker) begin
-        offered_marker_arrival = next;
-        offered_marker_export_pending = outstanding_beats() > RECORD_BUFFER_BEATS;
-      end
+      if (item.marker) offered_marker_arrival = next;
       if (item.frame_start) begin
         window_open = 1;
         window_start = next;
@@ -614,7 +651,7 @@ module qhe_slice_bench #(
 
     // Configuration port
     if (!config_presenting && config_queue.size() > 0 && config_queue[0].not_before <= next
-        && random_below(100) >= config_gap_percent) begin
+        && !event_before(config_queue[0].order) && random_below(100) >= config_gap_percent) begin
       config_presenting = 1;
       config_pending_since = next;
     end
@@ -692,6 +729,7 @@ module qhe_slice_bench #(
     item.mask = mask;
     item.not_before = not_before;
     item.frame_start = frame_start;
+    item.order = next_order();
     event_queue.push_back(item);
   endfunction
 
@@ -702,6 +740,7 @@ module qhe_slice_bench #(
     item.mask = mask;
     item.not_before = 0;
     item.frame_start = 0;
+    item.order = next_order();
     event_queue.push_back(item);
     frame_number = (frame_number + 1) % 4096;
     markers_pending++;
@@ -712,6 +751,7 @@ module qhe_slice_bench #(
     item.addr = 8'(addr);
     item.data = data;
     item.not_before = not_before;
+    item.order = next_order();
     config_queue.push_back(item);
   endfunction
 
@@ -808,6 +848,7 @@ module qhe_slice_bench #(
     int pixel;
     int t;
     bit used[int];
+    count_every_frame = 1;
     for (int f = 0; f < 6; f++) begin
       bank = f % 4;
       wait_update_done();
@@ -1037,6 +1078,131 @@ module qhe_slice_bench #(
     list_uniform(300);
     send_list(1);
     push_marker();
+  endtask
+
+  // Unmapped writes in the configuration run
+  localparam int RATE_FILLERS = 6;
+
+  // Pairs that spread over the four banks
+  function automatic void push_spread_pairs(int count);
+    int time0;
+    int time1;
+    for (int i = 0; i < count; i++) begin
+      time0 = random_below(4096);
+      time1 = random_below(4096);
+      push_pair((2 * i) % 16, time0, (2 * i + 1) % 16, time1, 2'b11);
+    end
+  endfunction
+
+  // Widest gap between logged transfers of the given ports, or 0 when none was seen
+  function automatic int widest_gap(bit from_config, bit to_config, output int count);
+    int widest = 0;
+    count = 0;
+    for (int i = 1; i < logged_cycles.size(); i++) begin
+      if (logged_config[i - 1] == from_config && logged_config[i] == to_config) begin
+        count++;
+        if (logged_cycles[i] - logged_cycles[i - 1] > widest) widest = logged_cycles[i] - logged_cycles[i - 1];
+      end
+    end
+    return widest;
+  endfunction
+
+  task automatic test_config_rate();
+    edge_word_t sets[16];
+    logic [179:0] edges;
+    int fillers[RATE_FILLERS] = '{'h02, 'h07, 'h11, 'h20, 'h80, 'hFF};
+    int words;
+    int first_offer;
+    int span;
+    int limit;
+    int widest;
+    int count;
+    int gap_event_event;
+    int gap_event_config;
+    int gap_config_config;
+    int gap_config_event;
+    int lone_event_config;
+    int lone_config_event;
+    int lone_index;
+    int run_pairs = 40;
+
+    // Load all 16 current sets in one run, with writes to unmapped addresses among the staging words
+    for (int p = 0; p < 16; p++) sets[p] = random_set(p % 2);
+    logged_cycles.delete();
+    logged_config.delete();
+    log_transfers = 1;
+    for (int p = 0; p < 16; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_config('h08 + i, sets[p][32*i +: 32]);
+        if (i == 3 && p % 3 == 0) push_config(fillers[p / 3], random_word());
+      end
+      push_config('h10, 32'(p));
+    end
+    words = config_queue.size();
+    @(negedge core_clk);
+    first_offer = config_pending_since;
+    wait_config_taken();
+    log_transfers = 0;
+
+    // Check the rate of one word per two cycles
+    span = logged_cycles[logged_cycles.size() - 1] - first_offer + 1;
+    limit = 2 * words + 4;
+    widest = widest_gap(1, 1, count);
+    $display("config_rate: %0d configuration words in %0d cycles from the first offer to the last transfer, widest gap %0d cycles",
+             words, span, widest);
+    if (logged_cycles.size() != words || count != words - 1) begin
+      fail($sformatf("configuration run logged %0d transfers, %0d of them after another configuration word, for %0d words",
+                     logged_cycles.size(), count, words));
+    end
+    if (span > limit) begin
+      fail($sformatf("configuration run of %0d words took %0d cycles, limit %0d (one word per two cycles), widest gap %0d",
+                     words, span, limit, widest));
+    end
+
+    // Check the sets in order: pixels 8 to 15 get no events, so their records carry the committed edges
+    for (int p = 8; p < 16; p++) begin
+      for (int k = 1; k <= 15; k++) edges[12*(k-1) +: 12] = 12'(edge_of(sets[p], k));
+      explicit_edges[frame_number * 16 + p] = edges;
+    end
+    for (int n = 0; n < 400; n++) list_event(random_below(8), random_below(4096));
+    send_list(1);
+    push_marker();
+    wait_update_done();
+
+    // Slot costs at the changes of port, in lane order: events, a set, events, one unmapped write, events
+    wait_cycles(HOLD_WINDOW);
+    logged_cycles.delete();
+    logged_config.delete();
+    ordered_stream = 1;
+    log_transfers = 1;
+    push_spread_pairs(run_pairs);
+    push_set(random_set(1), 9, 0);
+    push_spread_pairs(run_pairs);
+    lone_index = 2 * run_pairs + 9;
+    push_config('h40, random_word());
+    push_spread_pairs(run_pairs);
+    push_marker();
+    ordered_stream = 0;
+    wait_events_taken();
+    log_transfers = 0;
+    gap_event_event = widest_gap(0, 0, count);
+    gap_event_config = widest_gap(0, 1, count);
+    gap_config_config = widest_gap(1, 1, count);
+    gap_config_event = widest_gap(1, 0, count);
+    lone_event_config = logged_cycles[lone_index] - logged_cycles[lone_index - 1];
+    lone_config_event = logged_cycles[lone_index + 1] - logged_cycles[lone_index];
+    if (!logged_config[lone_index] || logged_config[lone_index - 1] || logged_config[lone_index + 1]) begin
+      fail("slot log out of step with the lane order");
+    end
+    $display("config_rate: widest gaps in traffic: event to event %0d, event to configuration %0d, configuration to configuration %0d, configuration to event %0d cycles",
+             gap_event_event, gap_event_config, gap_config_config, gap_config_event);
+    if (gap_config_config > 2) begin
+      fail($sformatf("configuration words in traffic came %0d cycles apart, more than one word per two cycles",
+                     gap_config_config));
+    end
+    $display("config_rate: a lone configuration word between events takes %0d slots (%0d cycles from the event before, %0d to the event after)",
+             (lone_event_config + lone_config_event) / 2 - 1, lone_event_config, lone_config_event);
+    wait_update_done();
   endtask
 
   // Response port held low across frames
@@ -1294,6 +1460,7 @@ module qhe_slice_bench #(
     int           pixel;
     int           bin;
     int           t;
+    count_every_frame = 1;
     push_config('h01, 32'd1);
     wait_config_taken();
 
@@ -1537,6 +1704,7 @@ module qhe_slice_bench #(
       "saturate": test_saturate();
       "totals": test_totals();
       "config": test_config();
+      "config_rate": test_config_rate();
       "res_stall": test_res_stall();
       "resets": test_resets();
       "random": test_random();
