@@ -61,7 +61,7 @@ require() {
 
 # Pin the thread counts of every make call in a lane, the test scripts' own included
 lane_threads() {
-  export MAKEFLAGS="${MAKEFLAGS:-} SYNTH_THREADS=$1 LAYOUT_THREADS=$1 SCAN_THREADS=$1 XPROP_THREADS=$1 TARGETS_THREADS=$1 SUMMARY_THREADS=$1"
+  export MAKEFLAGS="${MAKEFLAGS:-} SYNTH_THREADS=$1 LAYOUT_THREADS=$1 SCAN_THREADS=$1 XPROP_THREADS=$1 TARGETS_THREADS=$1 SUMMARY_THREADS=$1 LANES_THREADS=$1"
   export TARGETS_THREADS="$1"
 }
 
@@ -72,7 +72,7 @@ engine_lane() {
     -j "$engine_threads" --out "$signoff_dir/engine_bench"
 }
 
-# Reference model, unknowns after reset, then the slice's bench
+# Reference model, unknowns after reset, then the slice's bench at both lane counts
 simulation_lane() {
   lane_threads "$simulation_threads"
 
@@ -90,6 +90,9 @@ simulation_lane() {
   # Run the slice's design, bench, coverage and mutants
   step slice_bench signoff run signoff/qhe_slice.toml --only lock,design,bench,coverage,mutants \
     -j "$simulation_threads" --out "$signoff_dir/slice_bench"
+
+  # Run the slice's bench list on a slice built with four scan lanes, against that build's update bound
+  step slice_4lanes "$make_command" slice-4lanes
 }
 
 # Synthesis of both levels, the slice through global placement, and the
@@ -123,7 +126,7 @@ flow_lane() {
   step scan_faults require build/qhe_slice/3_gplace.v bash tests/scan/broken_chain.sh build/qhe_slice/3_gplace.v
 }
 
-steps=(engine_bench model summary_order xprop_slice xprop_engine xprop_faults slice_bench
+steps=(engine_bench model summary_order xprop_slice xprop_engine xprop_faults slice_bench slice_4lanes
   flow engine_synth slice_early engine_early equiv targets target_faults scan scan_faults)
 
 # Start the lanes and wait for all three

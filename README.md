@@ -130,7 +130,8 @@ The test command, which CI runs, is:
 
 It runs the reference model's self-test, the collector root's bench of the
 frame summary order (`make summary-order`), the design, bench, coverage and
-mutant checks of both levels, synthesis of both levels, the slice through
+mutant checks of both levels, the slice's bench tests on a slice built with
+four scan lanes (`make slice-4lanes`), synthesis of both levels, the slice through
 global placement with the flow's checks, the early constraint checks,
 equivalence of the placed slice netlist against the RTL, the floorplan and
 scan target checks, the scan shift through every chain of the placed slice,
