@@ -249,11 +249,12 @@ directed runs and the model are not part of the repository.
        the slice, counts the figure from acceptance and reports holds
        separately.
      - low
-     - Count the figure from the cycle before ``marker_seen``, or report the
-       wait after the transfer as a hold. The figure errs on the safe side,
-       so the bound is not at risk.
-     - slice ``+test=one_bank_tail``: 530 cycles from transfer, where the
-       directed tails measure at most 527 from acceptance
+     - Count the bound and the figure from the marker's transfer, as the
+       requirement counts from the marker reaching the slice. The Interface
+       specification now does, and excludes only a hold that comes from the
+       previous frame.
+     - slice ``+test=one_bank_tail`` and ``+test=full_queue``: 529 cycles
+       from transfer at two scan lanes, 273 at four (``make slice-4lanes``)
    * - K4
      - The Weaknesses table below takes three surviving mutants (slice 26,
        32, 92) as equivalent because at most six events are ever held in a
@@ -331,12 +332,36 @@ These are open and not yet answered by a change.
      - Argued by hand and by an exhaustive search of a one-bank model; an
        unbounded proof on the RTL did not finish, and the bank unit's
        overflow assertion catches a miss only in simulation.
-   * - The edge update leaves little slack: 530 of 540 cycles at two scan
-       lanes and 277 of 280 at four, counting the marker's wait for credits
-       (finding K3).
+   * - The edge update leaves little slack: 529 of 540 cycles at two scan
+       lanes and 273 of 280 at four, counted from the marker's transfer with
+       its wait for bank room (finding K3).
      - low
      - Slice ``+test=one_bank_tail``; the locked goal on the edge-update
        slack passes.
+   * - A configuration word alone among full-load events takes three port
+       slots: the slot after a transfer goes to the port of that transfer,
+       so both changes of port cost one slot. Before the mend of the slot
+       offer it took two, and a run of configuration words took two slots a
+       word.
+     - low
+     - A frame of 300 full-load event words with six lone configuration
+       words dropped 8 pairs a lane, against 2 before the mend (a probe on
+       the engine bench, not kept as a test). Configuration words belong in
+       the frame gap (Integration notes, section Configuration), where a
+       run of 150 takes 301 cycles.
+   * - The four-lane slice is benched only in the simulator, outside
+       sign-off, so it has no coverage or mutant figure, and the two
+       simulators differ by a few cycles on it.
+     - low
+     - ``make slice-4lanes``: 11 tests pass, worst edge update 273 of 280
+       cycles. On ``+test=corners`` Verilator counts 270 cycles and the
+       simulator 272 for its worst frame, both within the bound; the cause
+       is not found.
+   * - ``qhe_scan_lane`` uses its parameter ``BANKS`` in its port list
+       ahead of its declaration, which strict SystemVerilog does not allow.
+     - low
+     - Every tool of the flow accepts it and the simulator warns; not
+       changed, since the netlists do not depend on it.
    * - A slice two or more frames ahead of the pending frame is flagged
        missing for the frame between.
      - low
@@ -356,16 +381,18 @@ These are open and not yet answered by a change.
    * - Hold buffers remain at the top's lane inputs and between gated
        clock branches.
      - low
-     - 2,338 hold buffers at the top after the margin of 10 ps, the second
-       stitching of the top's chains by clock branch and repair of missed
-       ends only (run engine-hold; 15,209 before). Hold at the fast corner
-       is thinner than before: +4.9 ps at sign-off (engine-hold), against
-       +16.1 ps in run engine-7.
+     - 1,549 hold buffers at the top in the layout of the mended RTL (run
+       top-7), 680 of them at the lane inputs and 638 between gated
+       branches; 1,668 in release 1.0, 2,338 in run engine-hold and 15,209
+       before the margin of 10 ps, the second stitching of the top's chains
+       by clock branch and repair of missed ends only.
    * - The top's clock-pin slew at the typical corner lies close to the own
        rule.
      - low
-     - 53.5 ps against 54 ps at ``u_output.u_out_gate.u_icg/CLK``; it moves
-       by about 2 ps between layouts as the routing changes.
+     - 50.4 ps against 54 ps at a lane 6 FIFO register in the layout of the
+       mended RTL (run top-7; 53.5 ps in release 1.0). A tree wire over a
+       slice, where no buffer can stand, gave 65 ps by its own RC, which the
+       tree's limit of 70 um a wire now prevents (RTL mends run record).
    * - The top's grid is sized to the way the drop analysis loads a slice,
        all at the centre lines of its M6 pin straps, and M8 and M9 are drawn
        at the kit's largest width of 2.0 um.

@@ -415,5 +415,39 @@ router's and the sign-off deck's judged markers.
      - 27,434 / 296,956 die
      - `Release 1.0 <release.rst>`_
 
+   * - top-1 to top-7
+     - top
+     - layout of the mended RTL: the clock trees' own rules after routing, from the tree stage failing (top-1) to every clock check passing with no tree wire over 70 um (top-7)
+     - 0 (+95.1)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 27,661
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-1
+     - slice
+     - mended RTL, new layout: ``make signoff`` with ``SIGNOFF_LEVELS=qhe_slice``, figures recorded: SIGNOFF PASS (28 passed), every own check passes; its ECO run was killed for memory beside a CI run and ran again (next row)
+     - 0 (+49.1)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,525
+     - 27,434 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-1 (ECO)
+     - slice
+     - kit update ECO of the mended layout, updated kit, figures recorded: SIGNOFF PASS (29 passed); 0 cells changed
+     - 0 (+42.1)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,525
+     - 27,434 die
+     - `RTL mends <rtl_mends.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -1,0 +1,249 @@
+RTL mends after release 1.0
+===========================
+
+Four defects were found in the RTL of release 1.0 (commit ``8e429e4``) by
+working legal inputs through the Interface specification. All four are
+mended in one change (commit ``52da3e9``), both levels were laid out again
+from the mended RTL, and every sign-off configuration was run again, frozen
+and after the kit update.
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Unit
+     - Defect
+     - Cause
+     - Mend
+   * - Slice input stage
+     - Configuration words presented back to back, as the lane parser
+       does, transfer one per four cycles. 150 words take 599 cycles at
+       the slice, and at the engine a lane drops configuration words at its
+       full FIFO from 16 words on (control-dropped field ff).
+     - In the cycle after a configuration transfer the sender's next word
+       is not yet registered, and the slot decided in that cycle went to
+       the event port.
+     - The slot after a configuration transfer stays at the configuration
+       port unless an event word waits. 150 words take 301 cycles.
+   * - Lane parser
+     - Top register writes take three core cycles each while the lane
+       delivers one word per two, so a burst of more than 20 drops words.
+     - After a top write every word waited two cycles for the new lane
+       enable.
+     - Only event pairs and markers wait, since only they depend on the
+       enable. No drop at 64 writes.
+   * - Collector root
+     - A record applied between the record that completes the pending
+       frame and the summary meets the old frame state, and its frame is
+       lost. The summaries then name the wrong frame and mark the wrong
+       slices missing whenever slices are a frame or more apart.
+     - Completion was taken from a registered copy of the done flags, and
+       the summary could wait for the output, while records kept passing.
+     - A record's head beat waits while the record before it is applied
+       and while the pending frame is complete and not yet closed;
+       completion is decided from the done flags themselves.
+   * - Lane report
+     - A lane reset (``fe_rst_n``) clears the format-error and
+       control-dropped flags recorded for the next summary.
+     - The flags were on the FIFO's read-side reset, which follows
+       ``fe_rst_n``.
+     - The flags follow the parsers' core reset. Only the reported drop
+       count stays on the read-side reset.
+
+The slot mend has a cost that the Interface specification now states: the
+slot after a transfer goes to the port of that transfer, so the first event
+word after configuration words spends one more slot, as the first
+configuration word after event words already did. A configuration word alone
+among full-load events therefore takes three slots where it took two (design
+review, weaknesses).
+
+Tests
+-----
+
+Every new test fails on the RTL before the mends (``71b0d3a``) and passes on
+the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Test
+     - Input
+     - Before the mends
+   * - slice bench ``config_rate``
+     - 150 configuration words after initialization, each in the cycle
+       after the one before transferred, then configuration words among
+       events in lane order
+     - ``configuration run of 150 words took 599 cycles, limit 304``
+   * - engine bench ``config_rate``
+     - every lane sends 16, 150 and 40 slice words on consecutive
+       ``fe_clk`` cycles, then a marker
+     - ``summary frame 40 control-dropped lanes ff, expected 00``
+   * - engine bench ``top_write_rate``
+     - bursts of 24 and 64 top writes without effect
+     - ``summary frame 0 control-dropped lanes 08, expected 00``
+   * - engine bench ``summary_order``
+     - slice 2's last record of frame 222 leaves right after the record
+       that completes frame 220
+     - ``summary of frame 222 missing 04, the rules give frame 222 missing
+       00``
+   * - engine bench ``fe_reset_flags``
+     - a format error, and a marker dropped while ``dp_ready`` holds the
+       exports, each followed by a lane reset
+     - ``summary frame 1 format-error lanes 00, expected 04``
+   * - ``make summary-order``, exact case
+     - P = 220, N = 227, slices 1 to 7 done; slice 0 completes 220, then
+       slice 3's last record of 225, slice 5's of 227, slice 2's of 221,
+       223, 229, 228 and 226
+     - summaries 220, 227, 221 (the rules give 220, 227, 225)
+
+The engine bench's 12 runs are the sign-off command's limit, so three runs
+carry the new tests after their own, each from a fresh reset. The collector
+root's bench runs the root alone (``make summary-order``), because the
+gate-level top has no root of its own to hold a unit harness. It also runs
+28 cases where a summary waits for the output (22 fail before the mend) and
+3,000 random records.
+
+Edge-update figure
+------------------
+
+The slice bench now counts ``edge_update_cycles`` from the edge at which the
+marker transfers at ``ev_`` to the edge at which ``ev_ready`` rises, any wait
+for bank room included. A frame is left out only if its marker came less than
+256 cycles after the previous update ended or while the previous frame's
+records still waited on ``res_``, and in ``one_bank_tail`` and ``full_queue``
+such a frame fails the test, so the frames that freeze a full queue always
+count. The worst frames are those frames at both lane counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan lanes
+     - Worst frame (cycles)
+     - Bound
+     - Before (from acceptance, held cycles apart)
+   * - 2
+     - 529
+     - 540
+     - 530
+   * - 4
+     - 273
+     - 280
+     - 274
+
+Layout
+------
+
+The slice's flow ran unchanged on the mended RTL: 42,257 cells synthesized,
+48,525 routed, setup +40.5 ps and hold +9.5 ps in the flow's final report,
+DRC 0.
+
+The top's placement moved with the new netlist, and its clock trees failed
+their own rules after routing. Seven layout runs on the same netlist found
+the causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Run
+     - Change
+     - Result
+   * - top-1
+     - flow of release 1.0
+     - tree stage stopped: ``dp_valid_q`` 33.9 ps after the core_clk mean,
+       lane registers up to 40.2 ps after the fe_clk mean (rule 30 ps)
+   * - top-2
+     - whole output stage in the north strip
+     - worse, 63.7 ps: the skid flops' data paths crossed the die and the
+       north leaves came late; withdrawn
+   * - top-3, top-4
+     - fe_clk leaf delay also when the latest lane register is over 25 ps
+     - tree stage passes; after routing lane registers 42.1 ps from their
+       mean (55 of 392 over), clock-pin slew 75.8 ps at
+       ``clkbuf_9_0__f_fe_clk/A`` (own rule 54 ps)
+   * - top-5, top-6
+     - ECO step that delays early port-register leaves
+     - port registers within 22.1 ps; the slew stays
+   * - top-7
+     - no tree wire over 70 um
+     - port registers within 13.3 ps (core_clk) and 18.3 ps (fe_clk), slew
+       50.4 ps, no clock ECO cell needed
+
+The slew came from the tree builder hanging the subtree of the lane 0 and 4
+input registers from a buffer in the band above slice 0. Its 155 um wire
+runs over the slice, where no buffer can stand, and gave 65 ps at typical
+whatever the driver (BUFx12f 65.6 ps, BUFx24 63.2 ps: the wire's own RC).
+The clock ECO's split could only place its buffer in the next channel,
+which lengthened the wire to 146 um and made those lanes 44 ps late. With
+``-distance_between_buffers 70`` the builder takes the branch down a channel
+with buffers on the way. The port-register balance step of the ECO stays in
+the flow and adds no cell to this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow's final report
+     - Release 1.0 (run release-1)
+     - Mended RTL (top-7)
+   * - Cells routed
+     - 27,666
+     - 27,661
+   * - Hold buffers
+     - 1,668
+     - 1,549
+   * - Setup slack at SS
+     - +101.4 ps
+     - +95.1 ps
+   * - Hold slack at FF
+     - +6.9 ps
+     - +8.2 ps
+   * - Clock-pin slew at typical, worst
+     - 53.5 ps
+     - 50.4 ps
+
+Sign-off
+--------
+
+Runs mend-1 and mend-2 ran ``make signoff`` from a clone of the repository
+with an empty build folder, the slice first (``SIGNOFF_LEVELS=qhe_slice``,
+mend-1) and then the top (``SIGNOFF_LEVELS=qhe_engine``, mend-2), with every
+configuration's figures recorded anew (``SIGNOFF_RECORD``), since the new
+layouts move them. The layouts are the same bytes as those built in the work
+tree (SHA-256 of the slice's ``7_final.def`` ``ca6d2920...``, the top's
+``e548eda3...``).
+
+The first slice pass ran on the slice bench before its new test and its new
+edge-update count (both SIGNOFF PASS). It was run again on the final bench.
+In that pass the slice ECO's run was killed for memory (a CI run and two
+slice runs at 7 jobs each held the machine's 47 GB) and ran once more on 4
+jobs beside the top's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup SS
+     - Hold FF
+     - Power TT
+     - IR drop VDD, VSS
+     - Other
+   * - ``qhe_slice`` (mend-1)
+     - SIGNOFF PASS, 28 passed
+     - +49.1 ps
+     - +9.7 ps
+     - 30.62 mW (SRAMs 25.56 mW, 2.823 to 2.966 mW each)
+     - 0.442%, 0.458% (limit 1%)
+     - DRC 0 (61 of 304 windows), lines 100%, branches 98.7%, mutants
+       93.3% and 95%, edge update 529 cycles (slack 11)
+   * - ``qhe_slice_eco`` (mend-1)
+     - SIGNOFF PASS, 29 passed
+     - +42.1 ps
+     - +10.0 ps
+     - 30.69 mW (SRAMs up to 2.977 mW)
+     - 0.443%, 0.459%
+     - frozen 4 of 4, 0 cells changed
