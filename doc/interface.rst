@@ -287,6 +287,9 @@ Frame summary:
 The drop field of lane i is min(255, (D - D\ :sub:`prev`) mod 65536), where D
 is the lane's drop counter as seen in ``core_clk`` when the summary is formed
 and D\ :sub:`prev` its value at the previous summary, or 0 after either reset.
+A lane reset clears the lane's drop field also in a summary that has been
+formed and still waits in the collector. A summary that has passed to the
+output stage keeps its fields.
 
 The two beats of a record are adjacent on ``res_`` and on ``dp_``. The records
 of one slice keep their order on ``dp_``. Records of different slices

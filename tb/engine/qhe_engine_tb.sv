@@ -1767,11 +1767,23 @@ module qhe_engine_tb;
     wait_quiet(6000, "top_write_rate 64");
   endtask
 
+  function automatic bit frame_sent(int frame, logic [7:0] slices);
+    for (int slice = 0; slice < LANES; slice++)
+      if (slices[slice] && !queue_has(completed_frames[slice], frame)) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // Recorded lane flags across a lane reset
   task automatic test_fe_reset_flags();
     summary_expect entry;
     summary_expect flagged;
+    summary_expect held;
+    summary_expect after;
     longint        beats_before;
+    int            drop_lanes[2] = '{0, 4};
+    lane_item      cleared[2];
+    lane_item      counted[2];
+    int            waited;
 
     // Format error on idle lane 2, then a lane reset before the next summary
     $display("%0t fe_reset_flags: frame 0", $time);
@@ -1835,6 +1847,108 @@ module qhe_engine_tb;
     wait_quiet(8000, "fe_reset_flags");
     if (!flagged.arrived || flagged.received[98 + 3] !== 1'b1)
       fail("fe_reset_flags: no summary after the lane reset flags lane 3 in control-dropped");
+
+    // Lanes 0 and 4 overfill behind their markers of frame 6, and lane 7 keeps frame 6 open
+    $display("%0t fe_reset_flags: drops on lanes 0 and 4 in frame 6, lane 7 without its marker", $time);
+    for (int lane = 0; lane < LANES; lane++) begin
+      push_events(lane, SHORT_WORDS, 100, 1'b1);
+      if (lane != 7) push_marker(lane, 6, 1'b0);
+      else push_idle(lane, 1);
+    end
+    held = expect_summary(6, 8'h7F, 8'h00, 8'h00, 8'h00, 1'b1);
+    foreach (drop_lanes[i])
+      cleared[i] = push_group(drop_lanes[i], event_word(2'b11, 9 + i, 1500 + 300 * i, 9 + i, 1510 + 300 * i), 40,
+                              9 + i, 7, 1'b0);
+    drain_lanes();
+    waited = 0;
+    while (!frame_sent(6, 8'h7F) && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!frame_sent(6, 8'h7F)) fail("fe_reset_flags: slices 0 to 6 did not send frame 6");
+
+    // Stall the output behind frame 7 of lanes 0 to 6, so that the summary of frame 6 will wait in the collector
+    $display("%0t fe_reset_flags: dp_ready low, frame 7 on lanes 0 to 6", $time);
+    ready_pct = 0;
+    for (int lane = 0; lane < 7; lane++) begin
+      push_events(lane, SHORT_WORDS, 100, 1'b1);
+      push_marker(lane, 7, 1'b0);
+    end
+    after = expect_summary(7, 8'h7F, 8'h00, 8'h00, 8'h00, 1'b1);
+    drain_lanes();
+    wait_core(1200);
+    if (dp_valid !== 1'b1) fail("fe_reset_flags: no beat waiting at the output before lane 7 is disabled");
+    beats_before = beats_seen;
+
+    // Disabling lane 7 completes frame 6, whose summary then waits behind the records of frame 7. The bench
+    // does not look inside the engine, so the summary is taken as formed 280 cycles on, well after the
+    // enable write has reached the collector.
+    $display("%0t fe_reset_flags: lane 7 disabled, summary of frame 6 formed behind the stall", $time);
+    push_raw(7, top_config_word('h000, 32'h0000_007F));
+    drain_lanes();
+    wait_fe(40);
+    lane_enabled[7] = 1'b0;
+    wait_core(200);
+    $display("%0t fe_reset_flags: lane reset with every lane idle", $time);
+    pulse_fe_reset(0.3);
+    wait_core(100);
+
+    // Overfill lanes 0 and 4 again behind markers of frame 8, which wait for the export of frame 7
+    foreach (drop_lanes[i]) begin
+      push_marker(drop_lanes[i], 8, 1'b0);
+      counted[i] = push_group(drop_lanes[i], event_word(2'b11, 11 + i, 600 + 200 * i, 11 + i, 640 + 200 * i), 60,
+                              11 + i, 7, 1'b1);
+      after.drop_groups.push_back(counted[i]);
+    end
+    drain_lanes();
+    wait_core(100);
+    if (beats_seen != beats_before) fail("fe_reset_flags: beats moved while dp_ready was low");
+    ready_pct = 100;
+    wait_summaries(4000, "fe_reset_flags release after the drops");
+    foreach (drop_lanes[i]) begin
+      if (held.arrived && held.received[8 * drop_lanes[i] +: 8] !== 8'd0)
+        fail($sformatf("fe_reset_flags: summary of frame 6 reports %0d dropped pairs on lane %0d after the %s",
+                       held.received[8 * drop_lanes[i] +: 8], drop_lanes[i], "lane reset, expected 0"));
+    end
+
+    // Enable lane 7 again and close frames 8 and 9
+    push_raw(7, top_config_word('h000, 32'h0000_00FF));
+    drain_lanes();
+    wait_fe(40);
+    lane_enabled[7] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == drop_lanes[0] || lane == drop_lanes[1]) begin
+        push_idle(lane, SHORT_WORDS + 1);
+      end else begin
+        push_events(lane, SHORT_WORDS, 100, 1'b1);
+        push_marker(lane, 8, 1'b0);
+      end
+    end
+    entry = expect_summary(8, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    push_frame_all(SHORT_WORDS, 100, 1'b1);
+    push_markers_all(9);
+    entry = expect_summary(9, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+    push_idle_all(GAP_CYCLES);
+    wait_quiet(8000, "fe_reset_flags drops");
+
+    // Check that the pairs were really dropped, and counted from 0 after the reset
+    foreach (drop_lanes[i]) begin
+      int lost;
+      if (!cleared[i].resolved || cleared[i].accepted > 11)
+        fail($sformatf("fe_reset_flags: lane %0d kept %0d of 40 words before the reset, FIFO model expects 7 to 11",
+                       drop_lanes[i], cleared[i].accepted));
+      lost = counted[i].count - counted[i].accepted;
+      if (!counted[i].resolved || counted[i].accepted > 11)
+        fail($sformatf("fe_reset_flags: lane %0d kept %0d of 60 words after the reset, FIFO model expects 7 to 11",
+                       drop_lanes[i], counted[i].accepted));
+      else if (!after.arrived || int'(after.received[8 * drop_lanes[i] +: 8]) != lost)
+        fail($sformatf("fe_reset_flags: summary of frame 7 reports %0d dropped pairs on lane %0d, %0d were lost %s",
+                       after.received[8 * drop_lanes[i] +: 8], drop_lanes[i], lost, "after the reset"));
+      $display("fe_reset_flags: lane %0d lost %0d pairs before the reset (reported %0d), %0d after it (reported %0d)",
+               drop_lanes[i], cleared[i].count - cleared[i].accepted, held.received[8 * drop_lanes[i] +: 8], lost,
+               after.received[8 * drop_lanes[i] +: 8]);
+    end
   endtask
 
   function automatic void rule_clear();
