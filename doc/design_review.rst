@@ -104,7 +104,11 @@ and engine-4.
        fails the stricter reading.
      - low
      - Port registers are kept within 30 ps of their clock's mean arrival.
-     - the sign-off clock check at every corner: not run yet (no clock tree)
+     - the sign-off clock check at every corner (run mend-2): core_clk
+       19.1 ps, fe_clk 38.1 ps at SS against the limits of 50 and 100 ps.
+       The fe_clk figure is over 30 ps against the mean that sign-off takes;
+       against the port registers' own mean, from which the budgets count,
+       it is 18.3 ps (own check)
 
 Further cases
 -------------
@@ -439,25 +443,29 @@ These are open and not yet answered by a change.
        1.0%. The own check ``make power-ir`` stays as a cross-check: 41.1 mW
        with 0.1 toggles a cycle on every net and gated clocks counted as
        running, the same drop within 0.01%.
-   * - The top's hold margin at the fast corner on the updated kit is
-       thin.
+   * - The kit ECO judges slew and capacitance on its own timing, without
+       sign-off's derates, and repairs only where that timing misses.
+     - medium
+     - On the mended top (run mend-2) it found no violation and changed no
+       cell, while sign-off reads 322.7 ps against 320 ps at SS on 27
+       scan-enable pins of lane 4's FIFO registers on the updated kit, so
+       ``qhe_engine_eco`` fails its electrical check. Open: the repair needs a
+       margin for the derates, and the top's ECO sign-off must run again.
+   * - The top's hold margin at the fast corner is thin.
      - low
-     - +8.3 ps in the ECO's own timing (engine-eco-2), 0.3 ps above its
-       repair threshold, so a small change of the layout may add hold
-       buffers in the ECO. Sign-off reads +2.4 ps on the updated kit
-       (engine-eco-3, clean-2 and the release run release-1) and +3.5 ps on
-       the installed one (engine-9, clean-2, release-1): the
-       ECO's threshold of 8 ps on its own timing does not cover the
-       difference to sign-off's. The worst hold endpoints at FF on the
-       installed kit, with the 8 ps hold uncertainty (run release-1, as
-       in engine-rec-1 and clean-3): lane 4's input registers from their port,
-       ``fe_lane_data[238]`` to ``g_lane[4].u_input.data_q[46]`` +3.5 ps,
-       ``[211]`` to ``data_q[19]`` +5.0 ps, ``[230]`` to ``data_q[38]``
-       +5.8 ps, ``[239]`` to ``data_q[47]`` +5.9 ps, ``[198]`` to
-       ``data_q[6]`` +6.5 ps (fe_clk, from the ports' minimum input
-       delay of 0), then lane 7's FIFO head into its parser's configuration
-       registers, ``g_lane[7].u_fifo.head_data_q[26]`` to
-       ``g_lane[7].u_parser.cfg_data_q[26]`` +7.0 ps (core_clk).
+     - In the layout of the mended RTL (run mend-2) sign-off reads +4.8 ps
+       on the installed kit and +4.6 ps on the updated kit, with the 8 ps
+       hold uncertainty, against +8.2 ps in the flow's own timing and
+       +9.1 ps in the kit ECO's: the flow's hold margin of 8 ps on its own
+       timing does not cover the difference to sign-off's. The worst hold
+       endpoints at FF on the installed kit: a collector node's hold
+       register into its output register,
+       ``g_first[2].u_node.a_hold_q[107]`` to ``out_data_q[107]`` +4.8 ps
+       and bit 108 +5.1 ps, scan hops into two lane reports' drop counts
+       +4.9 and +5.2 ps, ``g_lane[7].u_report.format_q`` to
+       ``u_summary.b_hold_q[44]`` +5.3 ps, then lane 6's input registers from
+       their ports, ``fe_lane_data[289]`` to ``g_lane[6].u_input.data_q[1]``
+       +6.7 ps. Release 1.0 read +3.5 ps and +2.4 ps (run release-1).
    * - The top's sign-off power and IR drop left the slices' current out
        while the slice's own run could not judge power (the limits' SRAM
        power of 0.0 mW, which the sign-off command refuses), since the

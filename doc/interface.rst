@@ -449,11 +449,10 @@ Configuration words and event words take effect in the order of their
 transfers. Events that transferred before a commit are binned with the old set,
 and events after it with the new set. Every configuration word takes one port
 slot, the place of one event pair, also in a run of configuration words. The
-slot two cycles after a transfer is decided
-before the sender's next word can be seen, and it goes to the port of that
-transfer unless a word waits at the other port. The first configuration word
-after event words, and the first event word after configuration words,
-therefore each spend one more slot.
+slot two cycles after a transfer is decided before the sender's next word can
+be seen, and it goes to the port of that transfer unless a word waits at the
+other port. The first configuration word after event words, and the first
+event word after configuration words, therefore each spend one more slot.
 
 Edge-table word
 ---------------

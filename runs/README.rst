@@ -449,5 +449,28 @@ router's and the sign-off deck's judged markers.
      - 27,434 die
      - `RTL mends <rtl_mends.rst>`_
 
+   * - mend-2
+     - top
+     - mended RTL, new layout: ``make signoff`` with ``SIGNOFF_LEVELS=qhe_engine``, figures recorded: SIGNOFF PASS (29 passed), every own check passes
+     - 0 (+106.5)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (601 windows)
+     - 27,661
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-2 (ECO)
+     - top
+     - kit update ECO of the mended layout, updated kit, figures recorded: SIGNOFF FAIL (29 passed, failed electrical: 27 scan-enable pins at 322.7 ps against 320 ps at SS); 0 cells changed
+     - 0 (+104.9)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (601 windows)
+     - 27,661
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -247,3 +247,68 @@ jobs beside the top's run.
      - 30.69 mW (SRAMs up to 2.977 mW)
      - 0.443%, 0.459%
      - frozen 4 of 4, 0 cells changed
+   * - ``qhe_engine`` (mend-2)
+     - SIGNOFF PASS, 29 passed
+     - +106.5 ps
+     - +4.8 ps
+     - 253.24 mW (8.25 mW the top's cells, each slice at 30.62 mW)
+     - 0.619% at ``u_slice_2``, 0.630% at ``u_slice_3`` (limit 2%)
+     - DRC 0 (601 of 3,003 windows), lines 99.8%, branches 97.4%, mutants
+       93.3% and 95%, level check reads the slice's report as PASS
+   * - ``qhe_engine_eco`` (mend-2)
+     - SIGNOFF FAIL, 29 passed, failed ``electrical``
+     - +104.9 ps
+     - +4.6 ps
+     - 253.97 mW (each slice at 30.69 mW)
+     - 0.621%, 0.631%
+     - frozen 4 of 4, 0 cells changed, DRC 0, mutants 96.7% and 95%
+
+The slice's pass took 27 minutes on 7 jobs, its ECO's rerun 39 minutes on 4
+jobs beside the top's run, and the top's runs 1 h 29 min and 1 h 10 min on
+14 jobs. The own checks all passed in both runs: hand-off views of both
+levels and states, scan shift through 8 and 72 chains, the four-state reset
+check on RTL and netlist at both levels, targets (20 of 20, 26 of 26),
+clocks (14 of 14, 20 of 20), the slice's power and drop at a flat activity
+(41.12 mW, VDD 0.444%, VSS 0.467%), flat timing (setup +40.5 ps at SS inside
+a slice, hold +8.2 ps at FF), the top's drop at the own check's slice power
+(VDD 0.83%, VSS 0.84%) and the ECO targets (10 of 10, 8 of 8; 0 cells
+added, resized or moved).
+
+Sign-off's port-register check takes the fe_clk mean over more registers
+than the port registers: it reads 38.1 ps at SS for the lane registers
+(limit 100 ps, 5% of the 2 ns period), where the own check, against the
+port registers' mean from which the budgets count, reads 18.3 ps. The plan
+keeps 30 ps under either reading, so the fe_clk figure under sign-off's
+reading misses the plan's aim while passing its limit (release 1.0 read
+19.8 ps). The top's mutant draw left mutant 21 alive, lane 0's drop-field
+snapshot reset to 8'h40: the snapshot shows only when a lane reset falls
+between the forming of a summary and its injection. A third case of the
+engine bench's ``fe_reset_flags`` now forms a summary behind a stalled
+output, pulses ``fe_rst_n`` and checks the field; it fails with the mutant
+applied to a copy of the RTL and passes on the RTL. The top's ECO run took
+the bench with that case (commit ``533ccc5``), and its draw, the same
+mutants, caught 21 (``test=resets,fe_reset_flags``); survivors 18 and 94
+remain, argued equivalent since release 1.0 (design review).
+
+The top's ECO run failed the electrical check on the updated kit:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2618 s
+           fail slew/func/SS: 27 pins over; worst g_lane[4].u_fifo.g_word[2].word_q[9]$_DFF_P_/SE 0.3227 ns (at most 0.32)
+           fail slew/shift/SS: 27 pins over; worst g_lane[4].u_fifo.g_word[2].word_q[9]$_DFF_P_/SE 0.3227 ns (at most 0.32)
+   SIGNOFF FAIL qhe_engine_eco (not signed off): 29 passed; failed: electrical
+
+The pins are scan-enable inputs of lane 4's FIFO word registers. The frozen
+top passes the same check on the installed kit, and the kit update raises
+the wire capacitance on M1 to M7, which brings the scan-enable branch 2.7 ps
+over the limit. The kit ECO counts slew violations on its own timing at the
+slow corner, without sign-off's derates, found none (``slew_violations 0``)
+and changed no cell. The mend is a repair of electrical rules in the kit ECO
+with a margin for those derates, followed by the top's ECO sign-off; it is
+not done yet. A change of the kit ECO script also reaches the slice's ECO,
+whose layout must then stay the same bytes or be signed off again.
+
+Not run: the release bars on the new layouts, and ``make stall-rate`` and
+``make long-frame`` on the mended RTL (the mends leave the bank and event
+path as it was, apart from the slot after a configuration word).

@@ -11,110 +11,142 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
-**Release 1.0 is commit `8e429e4`.** `make signoff RELEASE=1` on a fresh
-clone of that commit with an empty build folder (run release-1, 12:14:07 to
-17:10:16, 4 h 56 min, `29 passed, 0 failed`) built both levels to GDS
-before and after the late kit update, ran every own check, and gave
-**SIGNOFF PASS** under the release bars for all four configurations:
-`qhe_slice` (29 checks passed), `qhe_slice_eco` (30), `qhe_engine` (30) and
-`qhe_engine_eco` (31), each with every recorded figure within 2% of its
-record. The pending list is empty. The run record (Release 1.0) also says
-what the passes cover: DRC on the command's sample of windows, LVS traced
-to the cells' pins since the kit has no LVS deck, equivalence with scan
-off, and timing, power and IR drop on typical-only SRAM views (estimates).
+**Current design: release 1.0 with four RTL mends, laid out again; three of
+the four sign-off configurations pass.** The RTL of release 1.0 (commit `8e429e4`) had four defects, mended at
+commit `52da3e9`: back-to-back configuration words took one slot per two at
+the slice, top register writes held the lane for three cycles each, a
+record right after the one that completed a frame met the old frame state,
+and a lane reset cleared the flags recorded for the next summary. Both
+levels were laid out again from the mended RTL, and `make signoff` in a
+clone with an empty build folder (run mend-1 for the slice at commit
+`7e15bd1`, then mend-2 for the top at `2c4ec1c`, whose ECO run took the
+engine bench of `533ccc5`; figures recorded anew) gave **SIGNOFF PASS** for
+`qhe_slice` (28 checks passed), `qhe_slice_eco` (29) and `qhe_engine` (29),
+and **SIGNOFF FAIL** for `qhe_engine_eco` (29 passed, failed `electrical`):
+on the updated kit 27 scan-enable pins of lane 4's FIFO registers see
+322.7 ps of slew at SS against the 320 ps limit. The kit ECO judged slew
+without sign-off's derates and found nothing to repair; that configuration
+is open. Every own check passed. The release bars (`--release`) were not run on the new
+layouts. The pending list is empty. The passes cover what they covered for
+release 1.0: DRC on the command's sample of windows, LVS traced to the
+cells' pins since the kit has no LVS deck, equivalence with scan off, and
+timing, power and IR drop on typical-only SRAM views (estimates). The run
+record RTL mends gives the defects, their tests, the layout runs and the
+sign-off.
 
-The RTL was frozen at commit `6b47c57` and changed once since, at `87231d4`,
-for the bank queues' credit bound (a review finding: two of eight queue
-entries could never be taken). Every layout and sign-off run below uses
-that RTL.
+Release 1.0 itself remains commit `8e429e4`, signed off under the release
+bars in run release-1 (run record Release 1.0).
+
+The RTL was frozen at commit `6b47c57` and changed twice since: at
+`87231d4` for the bank queues' credit bound (a review finding: two of eight
+queue entries could never be taken), and at `52da3e9` for the four mends.
+Every figure below comes from the RTL of `52da3e9`.
 
 ## Targets and results
 
-Figures come from run release-1 (`make signoff RELEASE=1` from a clean
-checkout of commit `8e429e4`), unless the row says otherwise. Its layouts
-are the same bytes as those of runs clean-1, clean-2 and clean-3, and later
-commits change only records and documents. Timing, power and IR drop rest on
-the typical-only SRAM views derated by 10%, so they are estimates.
+Figures come from runs mend-1 and mend-2 (`make signoff` with
+`SIGNOFF_LEVELS=qhe_slice`, then `qhe_engine`, in a clean clone at commits
+`7e15bd1` and `2c4ec1c`; later commits change benches and documents only,
+and the layouts are the same bytes), unless the row says otherwise. Timing, power and IR drop rest
+on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +47.0 ps | +104.8 ps (+101.4 ps in the flow's final report) | release-1 |
-| Hold slack at FF, extracted | 0 | +9.5 ps | +3.5 ps (+6.9 ps in the flow's final report) | release-1 |
-| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +43.1 ps at SS, hold +8.2 ps at FF (worst paths inside a slice) | release-1, `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,258 synthesized, 48,513 routed (468 spares) | 19,203 synthesized, 27,666 routed (247 spares) | release-1 |
-| Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,668 (15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +49.1 ps | +106.5 ps (+95.1 ps in the flow's final report) | mend-1, mend-2 |
+| Hold slack at FF, extracted | 0 | +9.7 ps | +4.8 ps (+8.2 ps in the flow's final report) | mend-1, mend-2 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +40.5 ps at SS (inside a slice), hold +8.2 ps at FF | mend-2, `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,257 synthesized, 48,525 routed (468 spares) | 19,194 synthesized, 27,661 routed (247 spares) | mend-1, mend-2 |
+| Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,549 (1,668 in release 1.0, 15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
-| Start utilization | 52% | 50.9% at global placement (53.0% routed) | | slice-2, slice-5 |
+| Start utilization | 52% | 50.9% at global placement (53.0% routed) | | `make targets` |
 | Outline | about 2:1 | outline 181.44 x 151.20 um, core 177.12 x 146.88 um (27,434 um2, goal 27,450) | die 763.78 x 388.80 um (1.96:1, 296,956 um2, goal 297,000) | `make targets` |
 | Channels between partitions | at most 12 um | | 10.37 um | `make targets` |
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
-| SLVT share | at most 35% | 10.5% | 1.2% | `make targets` |
+| SLVT share | at most 35% | 3.4% | 1.3% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 25.3 ps; 40.2 ps | 50.9 ps; 53.5 ps | release-1, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 6.7 ps (sign-off) | 19.8 ps (sign-off); 18.8 ps at SS (own, fe_clk) | release-1, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.440% VDD, 0.421% VSS (sign-off, workload); ECO the same; own check 0.438%, 0.420% | 0.616% VDD, 0.676% VSS with each slice at its run's power (sign-off); ECO 0.618%, 0.696%; own check 0.83%, 0.84% with each slice at 41.1 mW | release-1 (own checks too) |
-| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.47 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.968 mW); ECO 30.54 mW; own check 41.1 mW at a flat activity | 251.81 mW (8.03 mW the top's cells, 8 x 30.47 mW the slices); ECO 252.53 mW | release-1 |
-| Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,313 flops | `make scan-flush` |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 27.5 ps; 40.3 ps | 48.1 ps; 50.4 ps | mend-1, mend-2, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 7.6 ps (sign-off) | 19.1 ps core_clk, 38.1 ps fe_clk (sign-off, limits 50 and 100 ps, 5% of each period; fe_clk over the plan's 30 ps against the sign-off's mean) (sign-off); 18.3 ps at SS (own, fe_clk) | mend-1, mend-2, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.442% VDD, 0.458% VSS (sign-off, workload); ECO 0.443%, 0.459%; own check 0.444%, 0.467% | 0.619% VDD, 0.630% VSS with each slice at its run's power (sign-off); ECO 0.621%, 0.631%; own check 0.83%, 0.84% with each slice at 41.1 mW | mend-1, mend-2 (own checks too) |
+| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.62 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.966 mW); ECO 30.69 mW; own check 41.1 mW at a flat activity | 253.24 mW (8.25 mW the top's cells, 8 x 30.62 mW the slices); ECO 253.97 mW | mend-1, mend-2 |
+| Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,309 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
 | Engine throughput | at least 7.95 events a core cycle | | 8.000 | engine bench, workload |
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
-| Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change) | | `make stall-rate` |
-| Edge update | 540 cycles at 2 lanes | worst 530, slack 10 | | slice bench |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.4%, 96.8% | release-1 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94) | release-1 |
-| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | release-1 |
+| Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change); measured before the mends, which leave the event path as it was | | `make stall-rate` |
+| Edge update, from the marker's transfer | 540 cycles at 2 lanes, 280 at 4 | worst 529, slack 11; 273 at 4 lanes | | slice bench (mend-1), `make slice-4lanes` |
+| Configuration words back to back | one slot each | 150 words in 301 cycles (599 before the mends) | no drop at 150 words a lane or 64 top writes | slice and engine benches, `config_rate`, `top_write_rate` |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.8%, 97.4% | mend-1, mend-2 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 93.3%, 95% (survivors 18, 21 and 94); ECO run, with the bench that has the new lane reset case, 96.7%, 95% (21 caught) | mend-1, mend-2 |
+| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | mend-1, mend-2 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
 | Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
-| Kit update: setup at SS, hold at FF | 0 | +35.2 ps, +13.1 ps (flow); +40.3 ps, +11.1 ps (sign-off) | +95.9 ps, +8.3 ps (flow); +99.7 ps, +2.4 ps (sign-off) | `make kit-eco`, release-1 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | release-1 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 30 passed, setup +40.3 ps, hold +11.1 ps | SIGNOFF PASS, 31 passed, setup +99.7 ps, hold +2.4 ps, DRC 0 | release-1 |
-| Release bars (`--release`) | pass on every configuration | SIGNOFF PASS, 29 passed; ECO SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed | release-1 |
+| Kit update: setup at SS, hold at FF | 0 | +31.1 ps, +9.8 ps (flow); +42.1 ps, +10.0 ps (sign-off) | +92.9 ps, +9.1 ps (flow); +104.9 ps, +4.6 ps (sign-off) | `make kit-eco`, mend-1, mend-2 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | mend-1, mend-2 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +42.1 ps, hold +10.0 ps | SIGNOFF FAIL, 29 passed, failed `electrical` (27 scan-enable pins at 322.7 ps against 320 ps at SS); setup +104.9 ps, hold +4.6 ps, DRC 0 | mend-1, mend-2 |
+| Release bars (`--release`) | pass on every configuration | not run on the new layout (release 1.0: pass) | not run on the new layout (release 1.0: pass) | release-1 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
 table (`doc/design_review.rst`) with the review of the credit change, the
-reference model and its self-test, the RTL of both levels, both benches,
-coverage and mutant draws above their bars, constraints for both modes, and
-both levels routed to GDS. Since run engine-7 the top's grid was rebuilt
-(M7 straps matched to the slices' M6 pins, M8 and M9 at 2.0 um, the north
-row of bumps reached), its hold buffers fell from 15,209 to 1,668 (a hold
-margin of 10 ps, the top's chains stitched again by clock branch, and
-repair of missed ends only), the fe_clk leaves that ran ahead of the lane
-registers were delayed, spare cells were added at both levels, and GDS is
-streamed without time stamps. The late kit update is derived by script
-(`make kit-update`: 126 banned cells, capacitance raised on M1 to M7) and
-taken by a scripted ECO on each level's frozen routed layout
+reference model and its self-test, the RTL of both levels with the four
+mends, both benches with a test for each mend, the collector root's own
+bench (`make summary-order`), the four-lane slice bench
+(`make slice-4lanes`), coverage and mutant draws above their bars,
+constraints for both modes, and both levels routed to GDS. The top's clock
+trees keep every wire under 70 um, so no branch crosses a slice without a
+buffer, and the flow's closure ECO delays any clock leaf whose port
+registers come early against their mean. The late kit update is derived by
+script (`make kit-update`: 126 banned cells, capacitance raised on M1 to
+M7) and taken by a scripted ECO on each level's frozen routed layout
 (`make kit-eco`); neither level holds a banned cell, and the updated
 capacitance leaves setup and hold met, so the ECO changes no instance.
 Hand-off views of both levels before and after the ECO build from
 `make handoff STATE=frozen|eco`. The project's own checks run from
 `make signoff`; each was seen to fail on planted faults, and all passed in
-runs clean-1, clean-2, clean-3 and release-1. With the corrected limits
-(each SRAM counts with its Liberty power) every sign-off configuration,
-slice and top, frozen and after the kit update, gives SIGNOFF PASS under
-the release bars in the release run; the own checks `make power-ir` and
-`make grid-ir-check` are cross-checks of the sign-off power and IR drop.
-The engine bench's tests each run in a process of their own, which cut its
-build from about 9 minutes to under 2; `make ci` ran in 750 s on a fresh
-clone of `9874d5c`, and the landing check of commit `8e429e4` in 887 s.
+runs mend-1 and mend-2. With the corrected limits (each SRAM counts with
+its Liberty power) every sign-off configuration, slice and top, frozen and
+after the kit update, gives SIGNOFF PASS except the top after the kit
+update (first item below); the own checks `make power-ir`
+and `make grid-ir-check` are cross-checks of the sign-off power and IR
+drop. `make ci` ran in 886 s on a fresh clone of `7e15bd1` beside a slice
+sign-off pass (`16 passed, 0 failed`).
 
-Open (none of them stops the release):
+Open:
 
-- The top's hold slack at FF is +3.5 ps at sign-off (+6.9 ps in the flow),
-  and +2.4 ps on the updated kit (run release-1), with the 8 ps hold
-  uncertainty; the worst endpoints are lane 4's input registers from their
-  ports (design review table).
+- `qhe_engine_eco` fails sign-off's electrical check on the updated kit: 27
+  scan-enable pins of lane 4's FIFO registers (`g_lane[4].u_fifo.g_word[2]`)
+  see up to 322.7 ps of slew at SS against 320 ps, in both modes. The kit
+  ECO counts slew violations on its own timing without sign-off's derates,
+  found none and changed no cell. The mend is to repair electrical rules in
+  the kit ECO with a margin for those derates, then run the top's ECO
+  sign-off again; a change of the kit ECO script also reaches the slice's
+  ECO, whose layout must then stay the same or be signed off again.
+- The release bars were not run on the new layouts (each whole run takes
+  about 5 hours on this machine); release 1.0's run passed them on the
+  layouts before the mends.
+- The top's hold slack at FF is +4.8 ps at sign-off (+8.2 ps in the flow)
+  with the 8 ps hold uncertainty, and +4.6 ps on the updated kit; the worst endpoints are
+  a collector node's hold register into its output register, scan hops and
+  lane 6's input registers from their ports (design review table).
+- The fe_clk port registers lie 38.1 ps from the mean that sign-off takes
+  (its limit is 100 ps, 5% of the period), over the plan's 30 ps under that
+  reading; against the port registers' own mean, from which the budgets
+  count, they lie within 18.3 ps (own check).
+- A configuration word alone among full-load events takes three port slots
+  (two before the mend); the specification states it, and configuration
+  words belong in the frame gap (design review).
 - The own power check's flat activity reads 41.1 mW a slice against the
-  workload's 30.47 mW at sign-off; it is kept as a cross-check only.
+  workload's 30.62 mW at sign-off; it is kept as a cross-check only.
 - Timing, power and IR drop rest on the SRAMs' typical-only views derated
   by 10%: they are estimates until the memories have corner views.
 
 `doc/design_review.rst` lists the weaknesses found while building, among
 them the bank stall rate above the plan's model, the thin hold margin at the
-top, the clock-pin slew close to its own rule, the five surviving mutants
-argued equivalent and the cell counts above the estimates.
+top, the cost of a lone configuration word, the three surviving mutants of
+the slice draw and two of the top's argued equivalent, and the cell counts
+above the estimates.
 
 ## Using the repository
 
@@ -131,8 +163,8 @@ The test command, which CI runs, is:
 It runs the reference model's self-test, the collector root's bench of the
 frame summary order (`make summary-order`), the design, bench, coverage and
 mutant checks of both levels, the slice's bench tests on a slice built with
-four scan lanes (`make slice-4lanes`), synthesis of both levels, the slice through
-global placement with the flow's checks, the early constraint checks,
+four scan lanes (`make slice-4lanes`), synthesis of both levels, the slice
+through global placement with the flow's checks, the early constraint checks,
 equivalence of the placed slice netlist against the RTL, the floorplan and
 scan target checks, the scan shift through every chain of the placed slice,
 the four-state reset check on the RTL of both levels, and the planted faults
@@ -140,12 +172,11 @@ that the project's checks must catch. The checks run in three lanes side by
 side (the engine's bench and mutants, the slice's bench with the simulations,
 and the slice's layout with its checks), which share `CI_THREADS` threads, 15
 by default: 6 for the engine's lane, 6 for the slice's bench and 3 for the
-layout. It ends with a line `N passed, N failed`. `.ci/run` on a fresh clone
-of commit `9874d5c` with an empty HOME, alone on the machine, ran it in
-750 s (12 min 30 s; `15 passed, 0 failed`, the engine's bench lane 746 s),
-against the aim of 20 minutes; on `c17de8a`, beside two sign-off runs, it
-took 953 s, and the last two landing checks before the engine bench's change
-took 1,281 s and 1,809 s. The engine's lane is the longest: its mutant
+layout. It ends with a line `N passed, N failed`. `.ci/run` on a fresh
+clone of commit `533ccc5` with an empty HOME ran it in 1,020 s (17 min;
+`17 passed, 0 failed`) with `CI_THREADS=6` beside a top sign-off run, and
+on `7e15bd1` in 886 s with 15 threads beside two slice sign-off runs; alone
+on the machine, `9874d5c` took 750 s, against the aim of 20 minutes. The engine's lane is the longest: its mutant
 runs, and the mutated design's build before them.
 
 The sign-off of both levels from a clean checkout is:
@@ -190,7 +221,9 @@ under which nothing may be open; it records no figures:
 On this machine (15 cores, 47 GB) it took 4 h 56 min from a fresh clone
 (run release-1): 13 minutes of builds, 48 minutes for the slice runs with
 the own checks beside them, then 2 h 17 min and 1 h 35 min for the two top
-runs.
+runs. On the mended RTL, without the release bars, the slice's runs took 27
+minutes (7 jobs each, beside a CI run) and the top's 1 h 29 min and 1 h 10
+min on 14 jobs (runs mend-1 and mend-2).
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
