@@ -165,12 +165,11 @@ if {$step eq "setup"} {
 
   # Repair slew, capacitance and setup at the slow corner, each only where it
   # misses: the router pads hold and resizes for margin on any call, which
-  # would change cells that meet their targets
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-  if {$electrical > 0} {
-    repair_design
-  }
+  # would change cells that meet their targets. Slew and capacitance keep a
+  # margin for sign-off's derates: without it the ECO saw no violation on the
+  # top, where sign-off read 322.7 ps against 320 ps on 27 scan-enable pins.
+  set electrical_margin [expr {[info exists ::env(KIT_ECO_ELECTRICAL_MARGIN)] ? $::env(KIT_ECO_ELECTRICAL_MARGIN) : 5}]
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   set setup_margin [expr {[info exists ::env(KIT_ECO_SETUP_MARGIN)] ? $::env(KIT_ECO_SETUP_MARGIN) : 5}]
   if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
