@@ -102,11 +102,13 @@ kit-eco-lib:
 	  $(call kit_eco_run,view,$(ECO_DIR)/7_final.odb,7_final,views_$(KIT_VIEW),$(SLICE_VIEWS))
 
 # GDS of the ECO layout, streamed as the frozen one; the top takes the
-# slice's ECO layout
+# slice's ECO layout. The GDS names the database too, since the DEF is
+# written by the database's rule without a recipe of its own, and a rebuilt
+# database once left the GDS of the earlier layout in place.
 KIT_ECO_LEFS_qhe_engine := $(SLICE_ECO_VIEWS)/qhe_slice.lef
 KIT_ECO_GDS_qhe_engine := $(BUILD)/qhe_slice_eco/7_final.gds
 
-$(ECO_DIR)/7_final.gds: $(ECO_DIR)/7_final.def $(KIT_ECO_LEFS_$(LEVEL)) $(KIT_ECO_GDS_$(LEVEL))
+$(ECO_DIR)/7_final.gds: $(ECO_DIR)/7_final.odb $(ECO_DIR)/7_final.def $(KIT_ECO_LEFS_$(LEVEL)) $(KIT_ECO_GDS_$(LEVEL))
 	@echo "make: GDS of the $(LEVEL) ECO"
 	$(LAYOUT_TECH_CMD) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO_DIR)/7_final.lyt \
 	  --lef-files $(KIT_LEFS) $(KIT_ECO_LEFS_$(LEVEL)) --reference-dir $(ECO_DIR)
