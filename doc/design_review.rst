@@ -449,8 +449,10 @@ These are open and not yet answered by a change.
      - On the mended top (run mend-2) it found no violation and changed no
        cell, while sign-off reads 322.7 ps against 320 ps at SS on 27
        scan-enable pins of lane 4's FIFO registers on the updated kit, so
-       ``qhe_engine_eco`` fails its electrical check. Open: the repair needs a
-       margin for the derates, and the top's ECO sign-off must run again.
+       ``qhe_engine_eco`` failed its electrical check. The ECO now repairs
+       slew and capacitance with a margin of 5% of each limit: one buffer on
+       the top, none on the slice. The top's ECO sign-off on that layout (run
+       mend-3) is not yet judged.
    * - The top's hold margin at the fast corner is thin.
      - low
      - In the layout of the mended RTL (run mend-2) sign-off reads +4.8 ps

@@ -312,3 +312,21 @@ whose layout must then stay the same bytes or be signed off again.
 Not run: the release bars on the new layouts, and ``make stall-rate`` and
 ``make long-frame`` on the mended RTL (the mends leave the bank and event
 path as it was, apart from the slot after a configuration word).
+
+Kit ECO margin
+--------------
+
+The kit ECO now calls ``repair_design`` with a margin of 5% of each slew and
+capacitance limit (commit ``55940e0``). On the top it adds one buffer and
+reroutes two nets (cells added 1, resized 0, unchanged cells moved 0; ECO
+targets 8 of 8); the slice's ECO layout stays the same bytes
+(``ca6d2920...``), so run mend-1's ECO sign-off still stands. Flow figures on
+the updated kit are unchanged: setup +92.9 ps at SS and hold +9.1 ps at FF
+on the top. A first build of the new top ECO in the sign-off clone left the
+GDS of the earlier layout beside the new DEF; the hand-off step stopped on
+it, the sign-off run that had started on it was stopped, and the make rule
+now names the database as a prerequisite of the GDS (commit ``248ec61``).
+
+Run mend-3 ran ``signoff run signoff/qhe_engine_eco.toml -j 13 --record``
+on the new top ECO layout (GDS SHA-256 ``df0a9494...``), from 06:08:46.
+It had not ended when this record was written.

@@ -25,8 +25,11 @@ engine bench of `533ccc5`; figures recorded anew) gave **SIGNOFF PASS** for
 and **SIGNOFF FAIL** for `qhe_engine_eco` (29 passed, failed `electrical`):
 on the updated kit 27 scan-enable pins of lane 4's FIFO registers see
 322.7 ps of slew at SS against the 320 ps limit. The kit ECO judged slew
-without sign-off's derates and found nothing to repair; that configuration
-is open. Every own check passed. The release bars (`--release`) were not run on the new
+without sign-off's derates and found nothing to repair. It now repairs slew
+and capacitance with a 5% margin (commit `55940e0`): the top's ECO adds one
+buffer and reroutes two nets, and the slice's ECO layout stays the same
+bytes. The top ECO's sign-off on that layout (run mend-3) is running at
+this commit and not yet judged. Every own check passed. The release bars (`--release`) were not run on the new
 layouts. The pending list is empty. The passes cover what they covered for
 release 1.0: DRC on the command's sample of windows, LVS traced to the
 cells' pins since the kit has no LVS deck, equivalence with scan off, and
@@ -115,14 +118,13 @@ sign-off pass (`16 passed, 0 failed`).
 
 Open:
 
-- `qhe_engine_eco` fails sign-off's electrical check on the updated kit: 27
-  scan-enable pins of lane 4's FIFO registers (`g_lane[4].u_fifo.g_word[2]`)
-  see up to 322.7 ps of slew at SS against 320 ps, in both modes. The kit
-  ECO counts slew violations on its own timing without sign-off's derates,
-  found none and changed no cell. The mend is to repair electrical rules in
-  the kit ECO with a margin for those derates, then run the top's ECO
-  sign-off again; a change of the kit ECO script also reaches the slice's
-  ECO, whose layout must then stay the same or be signed off again.
+- `qhe_engine_eco` failed sign-off's electrical check on the updated kit in
+  run mend-2: 27 scan-enable pins of lane 4's FIFO registers
+  (`g_lane[4].u_fifo.g_word[2]`) saw up to 322.7 ps of slew at SS against
+  320 ps, in both modes, where the kit ECO's own timing saw no violation.
+  The kit ECO now keeps a 5% margin (commit `55940e0`; one buffer added at
+  the top, the slice's ECO unchanged); its sign-off (run mend-3) is not yet
+  judged.
 - The release bars were not run on the new layouts (each whole run takes
   about 5 hours on this machine); release 1.0's run passed them on the
   layouts before the mends.
