@@ -451,8 +451,9 @@ These are open and not yet answered by a change.
        scan-enable pins of lane 4's FIFO registers on the updated kit, so
        ``qhe_engine_eco`` failed its electrical check. The ECO now repairs
        slew and capacitance with a margin of 5% of each limit: one buffer on
-       the top, none on the slice. The top's ECO sign-off on that layout (run
-       mend-3) is not yet judged.
+       the top, none on the slice. Run mend-3 on that layout still reads
+       322.7 ps on the same 27 pins: the ECO's timing sees that branch more
+       than 5% under the limit. Open.
    * - The top's hold margin at the fast corner is thin.
      - low
      - In the layout of the mended RTL (run mend-2) sign-off reads +4.8 ps

@@ -472,5 +472,17 @@ router's and the sign-off deck's judged markers.
      - 296,956 die
      - `RTL mends <rtl_mends.rst>`_
 
+   * - mend-3
+     - top
+     - top ECO again after the kit ECO's 5% margin (one buffer added): the same electrical failure, 27 scan-enable pins at 322.7 ps against 320 ps at SS
+     - 0
+     - 0
+     - \-
+     - 0
+     - \-
+     - 27,662
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

@@ -329,4 +329,17 @@ now names the database as a prerequisite of the GDS (commit ``248ec61``).
 
 Run mend-3 ran ``signoff run signoff/qhe_engine_eco.toml -j 13 --record``
 on the new top ECO layout (GDS SHA-256 ``df0a9494...``), from 06:08:46.
-It had not ended when this record was written.
+Its electrical check failed as before, since the buffer went to another
+net and the ECO's own timing sees the scan-enable branch of lane 4's FIFO
+more than 5% under the limit:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2228 s
+           fail slew/func/SS: 27 pins over; worst g_lane[4].u_fifo.g_word[2].word_q[9]$_DFF_P_/SE 0.3227 ns (at most 0.32)
+
+The rest of the run had passed every check it had reached (slack, corners,
+macros, mutants, placement and the function checks) when this record was
+written. The next step is to compare the slew at that pin in the ECO's
+timing with sign-off's, mend that branch, and run the top's ECO sign-off
+again.

@@ -28,8 +28,10 @@ on the updated kit 27 scan-enable pins of lane 4's FIFO registers see
 without sign-off's derates and found nothing to repair. It now repairs slew
 and capacitance with a 5% margin (commit `55940e0`): the top's ECO adds one
 buffer and reroutes two nets, and the slice's ECO layout stays the same
-bytes. The top ECO's sign-off on that layout (run mend-3) is running at
-this commit and not yet judged. Every own check passed. The release bars (`--release`) were not run on the new
+bytes. The top ECO's sign-off on that layout (run mend-3) fails the same
+check on the same 27 pins at 322.7 ps: the kit ECO's timing sees that
+branch more than 5% under the limit, so the margin did not reach it, and
+`qhe_engine_eco` stays open. Every own check passed. The release bars (`--release`) were not run on the new
 layouts. The pending list is empty. The passes cover what they covered for
 release 1.0: DRC on the command's sample of windows, LVS traced to the
 cells' pins since the kit has no LVS deck, equivalence with scan off, and
@@ -123,8 +125,12 @@ Open:
   (`g_lane[4].u_fifo.g_word[2]`) saw up to 322.7 ps of slew at SS against
   320 ps, in both modes, where the kit ECO's own timing saw no violation.
   The kit ECO now keeps a 5% margin (commit `55940e0`; one buffer added at
-  the top, the slice's ECO unchanged); its sign-off (run mend-3) is not yet
-  judged.
+  the top, the slice's ECO unchanged), but run mend-3 on that layout fails
+  the same 27 pins at 322.7 ps: the kit ECO's timing sees the branch more
+  than 5% under the limit. Next: compare the slew at
+  `g_lane[4].u_fifo.g_word[2].word_q[9]/SE` in the kit ECO's timing with
+  sign-off's, mend that branch of the scan-enable tree, and run the top's
+  ECO sign-off again.
 - The release bars were not run on the new layouts (each whole run takes
   about 5 hours on this machine); release 1.0's run passed them on the
   layouts before the mends.
