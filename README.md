@@ -85,10 +85,10 @@ on the typical-only SRAM views derated by 10%, so they are estimates.
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 93.3%, 95% (survivors 18, 21 and 94); ECO run, with the bench that has the new lane reset case, 96.7%, 95% (21 caught) | mend-1, mend-2 |
 | DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | mend-1, mend-2 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
-| Kit update: instances changed | at most 10% | 0% | 0% | `make kit-eco-check` |
+| Kit update: instances changed | at most 10% | 0% | 0% in run mend-2; one buffer added (0.004%) since the margin of commit `55940e0` | `make kit-eco-check` |
 | Kit update: setup at SS, hold at FF | 0 | +31.1 ps, +9.8 ps (flow); +42.1 ps, +10.0 ps (sign-off) | +92.9 ps, +9.1 ps (flow); +104.9 ps, +4.6 ps (sign-off) | `make kit-eco`, mend-1, mend-2 |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | mend-1, mend-2 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +42.1 ps, hold +10.0 ps | SIGNOFF FAIL, 29 passed, failed `electrical` (27 scan-enable pins at 322.7 ps against 320 ps at SS); setup +104.9 ps, hold +4.6 ps, DRC 0 | mend-1, mend-2 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +42.1 ps, hold +10.0 ps | SIGNOFF FAIL, 29 passed, failed `electrical` (27 scan-enable pins at 322.7 ps against 320 ps at SS); setup +104.9 ps, hold +4.6 ps, DRC 0; the same failure after the margin (mend-3) | mend-1, mend-2, mend-3 |
 | Release bars (`--release`) | pass on every configuration | not run on the new layout (release 1.0: pass) | not run on the new layout (release 1.0: pass) | release-1 |
 
 ## What is closed and what is open
