@@ -443,17 +443,29 @@ These are open and not yet answered by a change.
        1.0%. The own check ``make power-ir`` stays as a cross-check: 41.1 mW
        with 0.1 toggles a cycle on every net and gated clocks counted as
        running, the same drop within 0.01%.
-   * - The kit ECO judges slew and capacitance on its own timing, without
-       sign-off's derates, and repairs only where that timing misses.
+   * - The kit ECO judged slew and capacitance with the scan enable held at
+       0 by the functional constraints, and the timer gives a net that case
+       analysis holds constant no real slew, while sign-off judges those
+       nets in every mode.
      - medium
-     - On the mended top (run mend-2) it found no violation and changed no
-       cell, while sign-off reads 322.7 ps against 320 ps at SS on 27
-       scan-enable pins of lane 4's FIFO registers on the updated kit, so
-       ``qhe_engine_eco`` failed its electrical check. The ECO now repairs
-       slew and capacitance with a margin of 5% of each limit: one buffer on
-       the top, none on the slice. Run mend-3 on that layout still reads
-       322.7 ps on the same 27 pins: the ECO's timing sees that branch more
-       than 5% under the limit. Open.
+     - On the mended top (run mend-2) the ECO found no violation, while
+       sign-off read 322.7 ps against 320 ps at SS on 27 scan-enable pins of
+       lane 4's FIFO registers on the updated kit, so ``qhe_engine_eco``
+       failed its electrical check; a 5% margin (run mend-3) did not reach
+       the net, whose slew the ECO read as 49 ps. The ECO now frees the
+       enable for its electrical counts and ``repair_design`` (commit
+       ``3f13ebd``): 45 violations found, 81 buffers added on the top, none
+       on the slice. Run mend-4 on that layout: SIGNOFF PASS, worst slew
+       170.7 ps at SS (RTL mends run record).
+   * - The layout flow's repairs run under the same case analysis, so the
+       frozen layouts' scan-enable trees are judged by sign-off alone.
+     - low
+     - The frozen top passes with 0.3 ps to spare (319.7 ps against 320 ps
+       at SS on ``g_lane[4].u_fifo.g_word[2].word_q[9]/SE``, run mend-2);
+       the slice's worst slew is 180 ps. The frozen layouts were left as
+       they are, since the kit update is taken by ECO on them. A new layout
+       of the top should run the ECO's electrical repair with the enable
+       free.
    * - The top's hold margin at the fast corner is thin.
      - low
      - In the layout of the mended RTL (run mend-2) sign-off reads +4.8 ps

@@ -484,5 +484,50 @@ router's and the sign-off deck's judged markers.
      - 296,956 die
      - `RTL mends <rtl_mends.rst>`_
 
+   * - mend-4
+     - slice
+     - ``make signoff`` of every level at commit ``3f13ebd`` from an empty build folder, compared with the records: SIGNOFF PASS (29 passed)
+     - 0 (+49.1)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,525
+     - 27,434 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-4 (ECO)
+     - slice
+     - the same run, slice ECO: SIGNOFF PASS (30 passed); 0 cells changed
+     - 0 (+42.1)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,525
+     - 27,434 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-4
+     - top
+     - the same run, top: SIGNOFF PASS (30 passed), every own check passes
+     - 0 (+106.5)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (601 windows)
+     - 27,661
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+   * - mend-4 (ECO)
+     - top
+     - the same run, top ECO with the scan enable free in its electrical repair (81 buffers added), figures recorded: SIGNOFF PASS (30 passed), worst slew 170.7 ps at SS
+     - 0 (+105.0)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (601 windows)
+     - 27,742
+     - 296,956 die
+     - `RTL mends <rtl_mends.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.

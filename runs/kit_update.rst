@@ -81,7 +81,9 @@ ECO
 The ECO (``make kit-eco LEVEL=...``) swaps each banned cell for its LVT twin,
 which has the same function, drive and footprint, repairs slew, capacitance
 and setup at SS where they miss (setup below 5 ps), then hold at FF below
-8 ps, with every unchanged cell locked. On both frozen layouts nothing misses,
+8 ps, with every unchanged cell locked. Later it repairs slew and
+capacitance with a 5% margin and with the scan enable free, which sign-off
+judges in every mode (RTL mends run record). On both frozen layouts nothing misses,
 so the ECO changes no cell: the filled result is the same DEF, byte for byte,
 as the frozen final layout. ``make kit-eco-check`` passes at both levels (0
 banned instances, die, rows, pins, pin order, slice abstract and partitions

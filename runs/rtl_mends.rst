@@ -309,9 +309,9 @@ with a margin for those derates, followed by the top's ECO sign-off; it is
 not done yet. A change of the kit ECO script also reaches the slice's ECO,
 whose layout must then stay the same bytes or be signed off again.
 
-Not run: the release bars on the new layouts, and ``make stall-rate`` and
-``make long-frame`` on the mended RTL (the mends leave the bank and event
-path as it was, apart from the slot after a configuration word).
+Not run: the release bars on the new layouts. ``make stall-rate`` and
+``make long-frame`` were repeated on the mended RTL later (section Stall rate
+and long frames).
 
 Kit ECO margin
 --------------
@@ -339,7 +339,158 @@ more than 5% under the limit:
            fail slew/func/SS: 27 pins over; worst g_lane[4].u_fifo.g_word[2].word_q[9]$_DFF_P_/SE 0.3227 ns (at most 0.32)
 
 The rest of the run had passed every check it had reached (slack, corners,
-macros, mutants, placement and the function checks) when this record was
-written. The next step is to compare the slew at that pin in the ECO's
-timing with sign-off's, mend that branch, and run the top's ECO sign-off
-again.
+macros, mutants, placement and the function checks) when it was stopped.
+
+Scan enable under case analysis
+-------------------------------
+
+The kit ECO's timing and sign-off read very different slews on the same
+net. Net ``net131`` is driven by ``rebuffer131`` (BUFx2) and carries the
+scan enable to 44 loads of lane 4's FIFO words (39.3 to 50.3 fF). Both
+timers read the same layout, Liberty and functional constraints, which
+hold ``scan_en`` at 0 by case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session on the ECO layout, SS
+     - Parasitics
+     - Slew at ``word_q[9]/SE``
+   * - Sign-off
+     - sign-off's own extraction
+     - 322.7 ps
+   * - OpenROAD, sign-off's libraries and constraints
+     - sign-off's own extraction
+     - 322.7 ps
+   * - OpenROAD, sign-off's libraries and constraints
+     - the kit ECO's extraction
+     - 329.2 ps
+   * - The router, the kit ECO's session
+     - the kit ECO's extraction
+     - 49.0 ps
+   * - The router, the same session after ``unset_case_analysis``
+     - the kit ECO's extraction
+     - 329.2 ps (45 pins over 320 ps)
+
+The router's timer gives a net that case analysis holds constant no real
+slew, so its repairs never see the scan enable's tree, while sign-off
+judges slew and capacitance on those nets in every mode. Extraction is not
+the cause (the ECO's own reads 2% more than sign-off's), nor are the
+derates, so the 5% margin of commit ``55940e0`` could not reach the net.
+The frozen top passes the same check with 0.3 ps to spare on the same pin
+(319.7 ps on the installed kit), and the kit update's capacitance rise takes
+it over.
+
+The kit ECO now frees the scan enable for its electrical checks and for
+``repair_design``, and holds it at 0 again before timing repair and every
+slack figure (commit ``3f13ebd``). On the top it counts 45 slew violations
+before the repair and none after. It adds 81 buffers on scan-enable nets
+(0.29% of the frozen cells, limit 10%) and routes 160 nets again; setup
+(+92.9 ps at SS) and hold (+9.1 ps at FF) in the ECO's own timing are
+unchanged. The slice's ECO finds no violation with the enable free and
+stays the same bytes. The same counts now fail the mend-3 layout: its time
+step reports ``slew_violations 45`` where it reported 0.
+
+The layout flow's own repairs run under the same case analysis, so the
+frozen layouts' scan-enable trees are judged only by sign-off. They pass,
+the top by 0.3 ps. The frozen layouts were left as they are, since the kit
+update is taken by ECO on them (design review).
+
+Stall rate and long frames
+--------------------------
+
+The bank-stall and long-frame runs of the Bank stalls run record were
+repeated on the mended RTL (commit ``3f13ebd``, RTL of ``52da3e9``), with
+the same commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the mends (``a8ef1ce``)
+     - Mended RTL
+   * - ``make stall-rate``, 2 x 10^7 events (seeds 1, 2)
+     - 5.2e-7 stall cycles an event (over 1.2 x 10^8 events)
+     - 4.5e-7 (9 stall cycles, 5 words held back, worst frame 5)
+   * - ``make long-frame``, 5 frames of 20,000 words (seeds 1, 2)
+     - no drop
+     - no drop in 80 lane-frames
+   * - ``make long-frame``, 10,000 to 160,000 words (seeds 1, 2)
+     - no drop
+     - no drop in 80 lane-frames
+
+With only 9 stall cycles counted, the mended figure has an uncertainty of
+about a third and agrees with the earlier one. The 500,000-word check run
+was not repeated.
+
+Sign-off of every configuration in one run
+------------------------------------------
+
+Run mend-4 ran ``make signoff`` from a clone of commit ``3f13ebd`` with an
+empty build folder, from 07:17 to 10:32, with the top ECO's figures
+recorded anew (``SIGNOFF_RECORD=qhe_engine_eco``) and every other
+configuration compared with its record. All layouts were the same bytes as
+in the earlier runs (slice ``7_final.def`` ``ca6d2920...``, top ECO
+``7_final.def`` ``d23b754b...``):
+
+.. code-block:: text
+
+   SIGNOFF PASS qhe_engine_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS qhe_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qhe_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qhe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   29 passed, 0 failed
+
+The top ECO's electrical check now reads, at SS in both modes:
+
+.. code-block:: text
+
+   slew/func/SS : 0 pins over; worst rebuffer876/A 0.1707 ns (at most 0.32)
+   capacitance/func/SS : 0 pins over; worst _29821_/Y 3.518 fF (at most 23.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``qhe_engine_eco``
+     - Run mend-2
+     - Run mend-4
+   * - Verdict
+     - SIGNOFF FAIL, failed ``electrical``
+     - SIGNOFF PASS, 30 passed
+   * - Worst slew at SS
+     - 322.7 ps (27 pins over 320 ps)
+     - 170.7 ps
+   * - Cells added by the kit ECO
+     - 0
+     - 81 (changed share 0.29%, limit 10%)
+   * - Setup at SS, hold at FF
+     - +104.9 ps, +4.6 ps
+     - +105.0 ps, +4.6 ps
+   * - Power at TT, IR drop VDD and VSS
+     - 253.97 mW, 0.621%, 0.631%
+     - 253.97 mW, 0.621%, 0.631%
+   * - fe_clk port registers from sign-off's mean, SS
+     - not kept (the frozen top reads 38.1 ps)
+     - 38.9 ps (limit 100 ps)
+   * - DRC
+     - 0 (601 windows)
+     - 0 (601 windows)
+
+The other three configurations matched their records (slice 18 of 18,
+slice ECO 19 of 19, top 19 of 19 figures) with the same figures as runs
+mend-1 and mend-2. The top's mutant draw, now on the bench with the third
+``fe_reset_flags`` case, caught 29 of 30 (96.7%) and 19 of 20 control
+mutants (95%), in both top runs; survivors 18 and 94 remain. Every own check
+passed: hand-off views of both levels and states, scan shift through 8 and
+72 chains, the four-state reset check on RTL and netlist, targets, clocks
+(14 of 14, 20 of 20), the slice's power and drop at a flat activity
+(41.12 mW, VDD 0.444%, VSS 0.467%), flat timing, the top's drop at the own
+check's slice power (VDD 0.83%, VSS 0.84%) and the ECO targets (8 of 8 on
+the top: 81 added, 0 resized, 0 unchanged cells moved). The slice runs
+took 30 minutes on 6 jobs each, the top's 1 h 21 min and 1 h 13 min on 14
+jobs. The release bars were not run.
+
+A first start of the top ECO's sign-off on this layout, in another clone
+beside the slice runs and the own checks, was killed by the kernel for
+memory after 24 minutes (its main process held 13.8 GB); no verdict came
+from it.

@@ -20,20 +20,20 @@ qhe_engine_eco,bench_events_per_cycle,8
 qhe_engine_eco,bench_long_frame_words_clean,10000
 qhe_engine_eco,bench_workload_end_ns,4656
 qhe_engine_eco,bench_workload_start_ns,448
-qhe_engine_eco,cell_area_um2,5185.76
+qhe_engine_eco,cell_area_um2,5194.5
 qhe_engine_eco,core_area_um2,292634
 qhe_engine_eco,die_area_um2,296956
-qhe_engine_eco,eco_changed_share,0
+qhe_engine_eco,eco_changed_share,0.00292831
 qhe_engine_eco,excepted_endpoints,2352
 qhe_engine_eco,exceptions,14
-qhe_engine_eco,hold_slack_ns,0.004614
+qhe_engine_eco,hold_slack_ns,0.004598
 qhe_engine_eco,max_delays_ns,1
 qhe_engine_eco,period_ns,1
 qhe_engine_eco,power_mw,253.97
-qhe_engine_eco,setup_slack_ns,0.104948
+qhe_engine_eco,setup_slack_ns,0.104983
 qhe_engine_eco,synth_cells,19186
 qhe_engine_eco,timed_endpoints,38316
-qhe_engine_eco,wire_length_um,465499
+qhe_engine_eco,wire_length_um,465840
 qhe_slice,bench_edge_update_cycles,524
 qhe_slice,bench_events_per_cycle,1
 qhe_slice,bench_scan_lanes,2

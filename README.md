@@ -11,33 +11,29 @@ edges to the equal-count points of the frame's 256-bin histogram.
 
 ![Routed top: eight slices in two rows around the band and the TSV keep-out](doc/images/qhe_engine_final.png)
 
-**Current design: release 1.0 with four RTL mends, laid out again; three of
-the four sign-off configurations pass.** The RTL of release 1.0 (commit `8e429e4`) had four defects, mended at
-commit `52da3e9`: back-to-back configuration words took one slot per two at
-the slice, top register writes held the lane for three cycles each, a
-record right after the one that completed a frame met the old frame state,
-and a lane reset cleared the flags recorded for the next summary. Both
-levels were laid out again from the mended RTL, and `make signoff` in a
-clone with an empty build folder (run mend-1 for the slice at commit
-`7e15bd1`, then mend-2 for the top at `2c4ec1c`, whose ECO run took the
-engine bench of `533ccc5`; figures recorded anew) gave **SIGNOFF PASS** for
-`qhe_slice` (28 checks passed), `qhe_slice_eco` (29) and `qhe_engine` (29),
-and **SIGNOFF FAIL** for `qhe_engine_eco` (29 passed, failed `electrical`):
-on the updated kit 27 scan-enable pins of lane 4's FIFO registers see
-322.7 ps of slew at SS against the 320 ps limit. The kit ECO judged slew
-without sign-off's derates and found nothing to repair. It now repairs slew
-and capacitance with a 5% margin (commit `55940e0`): the top's ECO adds one
-buffer and reroutes two nets, and the slice's ECO layout stays the same
-bytes. The top ECO's sign-off on that layout (run mend-3) fails the same
-check on the same 27 pins at 322.7 ps: the kit ECO's timing sees that
-branch more than 5% under the limit, so the margin did not reach it, and
-`qhe_engine_eco` stays open. Every own check passed. The release bars (`--release`) were not run on the new
-layouts. The pending list is empty. The passes cover what they covered for
-release 1.0: DRC on the command's sample of windows, LVS traced to the
-cells' pins since the kit has no LVS deck, equivalence with scan off, and
-timing, power and IR drop on typical-only SRAM views (estimates). The run
-record RTL mends gives the defects, their tests, the layout runs and the
-sign-off.
+**Current design: release 1.0 with four RTL mends, laid out again and
+signed off at every level.** The RTL of release 1.0 (commit `8e429e4`) had
+four defects, mended at commit `52da3e9`: back-to-back configuration words
+took one slot per two at the slice, top register writes held the lane for
+three cycles each, a record right after the one that completed a frame met
+the old frame state, and a lane reset cleared the flags recorded for the
+next summary. Both levels were laid out again from the mended RTL. One
+`make signoff` in a clone of commit `3f13ebd` with an empty build folder
+(run mend-4) gave **SIGNOFF PASS** for all four configurations:
+`qhe_slice` (29 checks passed), `qhe_slice_eco` (30), `qhe_engine` (30)
+and `qhe_engine_eco` (30), and every own check passed (`29 passed, 0
+failed`). The top ECO had failed sign-off's slew check in runs mend-2 and
+mend-3 (27 scan-enable pins at 322.7 ps against 320 ps at SS on the
+updated kit), because the kit ECO judged those nets with the scan enable
+held at 0, where the timer gives them no real slew. The kit ECO now frees
+the enable for its electrical repair (commit `3f13ebd`) and adds 81
+buffers on the top; the slice's ECO layout stays the same bytes. The
+release bars (`--release`) were not run on the new layouts. The pending
+list is empty. The passes cover what they covered for release 1.0: DRC on
+the command's sample of windows, LVS traced to the cells' pins since the
+kit has no LVS deck, equivalence with scan off, and timing, power and IR
+drop on typical-only SRAM views (estimates). The run record RTL mends gives
+the defects, their tests, the layout runs and the sign-off.
 
 Release 1.0 itself remains commit `8e429e4`, signed off under the release
 bars in run release-1 (run record Release 1.0).
@@ -49,18 +45,18 @@ Every figure below comes from the RTL of `52da3e9`.
 
 ## Targets and results
 
-Figures come from runs mend-1 and mend-2 (`make signoff` with
-`SIGNOFF_LEVELS=qhe_slice`, then `qhe_engine`, in a clean clone at commits
-`7e15bd1` and `2c4ec1c`; later commits change benches and documents only,
-and the layouts are the same bytes), unless the row says otherwise. Timing, power and IR drop rest
-on the typical-only SRAM views derated by 10%, so they are estimates.
+Figures come from run mend-4 (`make signoff` in a clean clone at commit
+`3f13ebd`, figures compared with those of runs mend-1 and mend-2 and equal
+to them, the top ECO's recorded anew), unless the row says otherwise.
+Commits after `3f13ebd` change documents only. Timing, power and IR drop
+rest on the typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +49.1 ps | +106.5 ps (+95.1 ps in the flow's final report) | mend-1, mend-2 |
-| Hold slack at FF, extracted | 0 | +9.7 ps | +4.8 ps (+8.2 ps in the flow's final report) | mend-1, mend-2 |
-| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +40.5 ps at SS (inside a slice), hold +8.2 ps at FF | mend-2, `make flat-timing` |
-| Cells | 27,000 a slice, 13,000 top (estimates) | 42,257 synthesized, 48,525 routed (468 spares) | 19,194 synthesized, 27,661 routed (247 spares) | mend-1, mend-2 |
+| Setup slack at SS, 1.0 GHz, extracted | 0 (20 ps own rule) | +49.1 ps | +106.5 ps (+95.1 ps in the flow's final report) | mend-4 |
+| Hold slack at FF, extracted | 0 | +9.7 ps | +4.8 ps (+8.2 ps in the flow's final report) | mend-4 |
+| Flat timing across the hierarchy (own check) | no negative slack | | pass: setup +40.5 ps at SS (inside a slice), hold +8.2 ps at FF | mend-4, `make flat-timing` |
+| Cells | 27,000 a slice, 13,000 top (estimates) | 42,257 synthesized, 48,525 routed (468 spares) | 19,194 synthesized, 27,661 routed (247 spares) | mend-4 |
 | Hold buffers at the top | about 6,000 or fewer (own aim) | | 1,549 (1,668 in release 1.0, 15,209 in run engine-7) | `scripts/hold_buffers.tcl` |
 | Scan lanes per slice | 2 to 4 | 2 | | scan_lanes |
 | Start utilization | 52% | 50.9% at global placement (53.0% routed) | | `make targets` |
@@ -69,26 +65,26 @@ on the typical-only SRAM views derated by 10%, so they are estimates.
 | TSV keep-out, 40 x 40 um | free of cells and of M1 to M7 | | met: no cell, no M1 to M7 shape | `make targets` |
 | SLVT share | at most 35% | 3.4% | 1.3% | `make targets` |
 | Spare cells | about 1% | 1.00% | 1.03% at placement | `make targets` |
-| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 27.5 ps; 40.3 ps | 48.1 ps; 50.4 ps | mend-1, mend-2, `make clock-checks` |
-| Port registers from their clock's mean | 30 ps | 7.6 ps (sign-off) | 19.1 ps core_clk, 38.1 ps fe_clk (sign-off, limits 50 and 100 ps, 5% of each period; fe_clk over the plan's 30 ps against the sign-off's mean) (sign-off); 18.3 ps at SS (own, fe_clk) | mend-1, mend-2, `make clock-checks` |
-| Static IR drop | 1.0% slice, 2.0% top | 0.442% VDD, 0.458% VSS (sign-off, workload); ECO 0.443%, 0.459%; own check 0.444%, 0.467% | 0.619% VDD, 0.630% VSS with each slice at its run's power (sign-off); ECO 0.621%, 0.631%; own check 0.83%, 0.84% with each slice at 41.1 mW | mend-1, mend-2 (own checks too) |
-| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.62 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.966 mW); ECO 30.69 mW; own check 41.1 mW at a flat activity | 253.24 mW (8.25 mW the top's cells, 8 x 30.62 mW the slices); ECO 253.97 mW | mend-1, mend-2 |
+| Clock-pin slew at typical | 60 ps at register pins; 54 ps own rule at every clock pin | 27.5 ps; 40.3 ps | 48.1 ps; 50.4 ps | mend-4, `make clock-checks` |
+| Port registers from their clock's mean | 30 ps | 7.6 ps (sign-off) | 19.1 ps core_clk, 38.1 ps fe_clk (sign-off, limits 50 and 100 ps, 5% of each period; fe_clk over the plan's 30 ps against the sign-off's mean); ECO 18.6 ps, 38.9 ps; 18.3 ps at SS (own, fe_clk) | mend-4, `make clock-checks` |
+| Static IR drop | 1.0% slice, 2.0% top | 0.442% VDD, 0.458% VSS (sign-off, workload); ECO 0.443%, 0.459%; own check 0.444%, 0.467% | 0.619% VDD, 0.630% VSS with each slice at its run's power (sign-off); ECO 0.621%, 0.631%; own check 0.83%, 0.84% with each slice at 41.1 mW | mend-4 (own checks too) |
+| Power at TT, workload | at least 2.5 mW an SRAM in the IR drop (plan: about 30 mW a slice, 250 mW in all) | 30.62 mW (SRAMs 25.56 mW, lowest 2.823 mW, highest 2.966 mW); ECO 30.69 mW; own check 41.1 mW at a flat activity | 253.24 mW (8.25 mW the top's cells, 8 x 30.62 mW the slices); ECO 253.97 mW | mend-4 |
 | Scan chains | slice 8, top 72, at most 1,400 flops | 8, at most 700 flops | 72, at most 1,309 flops | `make scan-flush` |
 | Scan shift through every chain (own check) | every bit through | 8 of 8 chains | 72 of 72 chains | `make scan-flush` |
 | Control outputs known after reset (own check) | never X | RTL and netlist pass | RTL and netlist pass | `make xprop` |
 | Engine throughput | at least 7.95 events a core cycle | | 8.000 | engine bench, workload |
 | Slice throughput | at least 0.99 events a cycle | 1.0000 | | slice bench, workload |
-| Bank stalls, full load | | 5.2e-7 stall cycles an event (6.9e-5 before the credit change); measured before the mends, which leave the event path as it was | | `make stall-rate` |
-| Edge update, from the marker's transfer | 540 cycles at 2 lanes, 280 at 4 | worst 529, slack 11; 273 at 4 lanes | | slice bench (mend-1), `make slice-4lanes` |
+| Bank stalls, full load | | 4.5e-7 stall cycles an event on the mended RTL (5.2e-7 before the mends, 6.9e-5 before the credit change); no lane drop in frames of 10,000 to 160,000 words | | `make stall-rate`, `make long-frame` |
+| Edge update, from the marker's transfer | 540 cycles at 2 lanes, 280 at 4 | worst 529, slack 11; 273 at 4 lanes | | slice bench (mend-4), `make slice-4lanes` |
 | Configuration words back to back | one slot each | 150 words in 301 cycles (599 before the mends) | no drop at 150 words a lane or 64 top writes | slice and engine benches, `config_rate`, `top_write_rate` |
-| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.8%, 97.4% | mend-1, mend-2 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 93.3%, 95% (survivors 18, 21 and 94); ECO run, with the bench that has the new lane reset case, 96.7%, 95% (21 caught) | mend-1, mend-2 |
-| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | mend-1, mend-2 |
+| Coverage (lines, branches) | 90%, 90% | 100%, 98.7% | 99.8%, 97.4% | mend-4 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 95% | 96.7%, 95% (survivors 18 and 94, argued equivalent); 93.3% with survivor 21 before the third lane reset case (run mend-2) | mend-4 |
+| DRC, router violations | none | 0, 0 | 0 (601 windows), 0 | mend-4 |
 | Kit update: banned instances | none | 0 | 0 | `make kit-eco-check` |
-| Kit update: instances changed | at most 10% | 0% | 0% in run mend-2; one buffer added (0.004%) since the margin of commit `55940e0` | `make kit-eco-check` |
-| Kit update: setup at SS, hold at FF | 0 | +31.1 ps, +9.8 ps (flow); +42.1 ps, +10.0 ps (sign-off) | +92.9 ps, +9.1 ps (flow); +104.9 ps, +4.6 ps (sign-off) | `make kit-eco`, mend-1, mend-2 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | mend-1, mend-2 |
-| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed, setup +42.1 ps, hold +10.0 ps | SIGNOFF FAIL, 29 passed, failed `electrical` (27 scan-enable pins at 322.7 ps against 320 ps at SS); setup +104.9 ps, hold +4.6 ps, DRC 0; the same failure after the margin (mend-3) | mend-1, mend-2, mend-3 |
+| Kit update: instances changed | at most 10% | 0% | 0.29%: 81 buffers added on scan-enable nets, none resized, no unchanged cell moved | mend-4, `make kit-eco-check` |
+| Kit update: setup at SS, hold at FF | 0 | +31.1 ps, +9.8 ps (flow); +42.1 ps, +10.0 ps (sign-off) | +92.9 ps, +9.1 ps (flow); +105.0 ps, +4.6 ps (sign-off) | `make kit-eco`, mend-4 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | mend-4 |
+| Sign-off after the kit update | SIGNOFF PASS at every level | SIGNOFF PASS, 30 passed, setup +42.1 ps, hold +10.0 ps | SIGNOFF PASS, 30 passed, setup +105.0 ps, hold +4.6 ps, worst slew 170.7 ps at SS (322.7 ps and SIGNOFF FAIL before the ECO's electrical repair with the enable free, runs mend-2 and mend-3) | mend-4 |
 | Release bars (`--release`) | pass on every configuration | not run on the new layout (release 1.0: pass) | not run on the new layout (release 1.0: pass) | release-1 |
 
 ## What is closed and what is open
@@ -106,31 +102,23 @@ registers come early against their mean. The late kit update is derived by
 script (`make kit-update`: 126 banned cells, capacitance raised on M1 to
 M7) and taken by a scripted ECO on each level's frozen routed layout
 (`make kit-eco`); neither level holds a banned cell, and the updated
-capacitance leaves setup and hold met, so the ECO changes no instance.
+capacitance leaves setup and hold met. The ECO repairs slew and
+capacitance with the scan enable free, since sign-off judges the enable's
+nets in every mode: it adds 81 buffers on the top's scan-enable nets and
+changes nothing on the slice.
 Hand-off views of both levels before and after the ECO build from
 `make handoff STATE=frozen|eco`. The project's own checks run from
 `make signoff`; each was seen to fail on planted faults, and all passed in
-runs mend-1 and mend-2. With the corrected limits (each SRAM counts with
-its Liberty power) every sign-off configuration, slice and top, frozen and
-after the kit update, gives SIGNOFF PASS except the top after the kit
-update (first item below); the own checks `make power-ir`
-and `make grid-ir-check` are cross-checks of the sign-off power and IR
-drop. `make ci` ran in 886 s on a fresh clone of `7e15bd1` beside a slice
-sign-off pass (`16 passed, 0 failed`).
+run mend-4. With the corrected limits (each SRAM counts with its Liberty
+power) every sign-off configuration, slice and top, frozen and after the
+kit update, gives SIGNOFF PASS in that one run; the own checks
+`make power-ir` and `make grid-ir-check` are cross-checks of the sign-off
+power and IR drop. `.ci/run` on a fresh clone of `3f13ebd` with an empty
+HOME ran `make ci` in 986 s with `CI_THREADS=6` beside a top sign-off run
+(`17 passed, 0 failed`).
 
 Open:
 
-- `qhe_engine_eco` failed sign-off's electrical check on the updated kit in
-  run mend-2: 27 scan-enable pins of lane 4's FIFO registers
-  (`g_lane[4].u_fifo.g_word[2]`) saw up to 322.7 ps of slew at SS against
-  320 ps, in both modes, where the kit ECO's own timing saw no violation.
-  The kit ECO now keeps a 5% margin (commit `55940e0`; one buffer added at
-  the top, the slice's ECO unchanged), but run mend-3 on that layout fails
-  the same 27 pins at 322.7 ps: the kit ECO's timing sees the branch more
-  than 5% under the limit. Next: compare the slew at
-  `g_lane[4].u_fifo.g_word[2].word_q[9]/SE` in the kit ECO's timing with
-  sign-off's, mend that branch of the scan-enable tree, and run the top's
-  ECO sign-off again.
 - The release bars were not run on the new layouts (each whole run takes
   about 5 hours on this machine); release 1.0's run passed them on the
   layouts before the mends.
@@ -138,6 +126,12 @@ Open:
   with the 8 ps hold uncertainty, and +4.6 ps on the updated kit; the worst endpoints are
   a collector node's hold register into its output register, scan hops and
   lane 6's input registers from their ports (design review table).
+- The layout flow's own repairs judge the scan enable's nets with the
+  enable held at 0, so the frozen layouts' scan-enable trees are judged by
+  sign-off alone. The frozen top passes with 0.3 ps to spare (319.7 ps
+  against 320 ps at SS on a lane 4 FIFO register, run mend-4); the frozen
+  layouts were left as they are, and only the kit ECO repairs with the
+  enable free (design review).
 - The fe_clk port registers lie 38.1 ps from the mean that sign-off takes
   (its limit is 100 ps, 5% of the period), over the plan's 30 ps under that
   reading; against the port registers' own mean, from which the budgets
@@ -229,9 +223,10 @@ under which nothing may be open; it records no figures:
 On this machine (15 cores, 47 GB) it took 4 h 56 min from a fresh clone
 (run release-1): 13 minutes of builds, 48 minutes for the slice runs with
 the own checks beside them, then 2 h 17 min and 1 h 35 min for the two top
-runs. On the mended RTL, without the release bars, the slice's runs took 27
-minutes (7 jobs each, beside a CI run) and the top's 1 h 29 min and 1 h 10
-min on 14 jobs (runs mend-1 and mend-2).
+runs. On the mended RTL, without the release bars, the whole run took
+3 h 14 min (run mend-4): 10 minutes of builds, 30 minutes for the slice
+runs on 6 jobs each, then 1 h 21 min and 1 h 13 min for the top's runs on
+14 jobs.
 
 Other targets: `make synth|floorplan|gplace|place|cts|groute|route|eco|final|gds
 LEVEL=qhe_slice|qhe_engine` (each stage saves a database in `build/` and reruns
