@@ -285,21 +285,16 @@ module qhe_slice_input
 
   // Offer the next port slot
   // A slot is never offered in the cycle after an open one, because its transfer is not yet known: that keeps
-  // both ports closed from the cycle after a marker transfer. A waiting configuration word gets the slot,
-  // except the first one after an update, which reopens the event port. In the cycle after a configuration
-  // transfer the next word of the sender is not yet visible, so the slot stays at the configuration port
-  // unless an event word waits.
+  // both ports closed from the cycle after a marker transfer. The slot is decided in a cycle with both ports
+  // closed, so a valid seen at a port in that cycle is a word that waits there. The decision reads the port
+  // valids as they arrive, because a sender presents its next word in the cycle after a transfer, one cycle
+  // before the next slot. A waiting configuration word gets the slot, except the first one after an update,
+  // which reopens the event port. With no configuration word waiting, the event port gets the slot.
   logic can_offer;
-  logic config_waiting;
-  logic config_follows;
-  logic event_waiting;
   logic config_first;
 
-  assign can_offer      = ~(ev_ready_q | cfg_ready_q) & ~hold_next & ~update_next & ~init_busy;
-  assign config_waiting = cfg_valid_q & ~cfg_offered_q;
-  assign event_waiting  = ev_valid_q & ~ev_offered_q;
-  assign config_follows = cfg_taken & ~event_waiting;
-  assign config_first   = (config_waiting | config_follows) & ~update_done;
+  assign can_offer    = ~(ev_ready_q | cfg_ready_q) & ~hold_next & ~update_next & ~init_busy;
+  assign config_first = cfg_valid & ~update_done;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
