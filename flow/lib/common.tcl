@@ -32,6 +32,17 @@ proc flow_read_libs {corner} {
   }
 }
 
+# Sign-off judges slew and load on the scan enable's nets in every mode,
+# although each mode's constraints hold the enable constant, and the timer
+# gives a constant net no real slew. Electrical repairs and reports therefore
+# run with the enable free, and it is held at 0 again for timing.
+proc flow_free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable]
+}
+proc flow_hold_scan_enable {} {
+  set_case_analysis 0 [get_ports $::scan_enable]
+}
+
 proc flow_set_rc {} {
   source $::rc_script
   foreach {layer resistance} $::upper_layer_resistance {

@@ -50,7 +50,9 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $out/7_final.v
 flow_extract
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/7_final_hold.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/7_final_setup.txt
+flow_free_scan_enable
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/7_final_electrical.txt
+flow_hold_scan_enable
 report_clock_skew > $out/7_final_skew.txt
 flow_report_stage final $out/7_final.txt
 flow_report_corners final {slow fast typical} $out/7_final_corners.txt

@@ -25,7 +25,9 @@ flow_step "groute: routed without overflow"
 estimate_parasitics -global_routing
 flow_report_corners groute_before_repair {slow fast} $out/6_groute_before.txt
 global_route -start_incremental
+flow_free_scan_enable
 repair_design
+flow_hold_scan_enable
 flow_repair_hold $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 flow_restore_port_buffers $port_buffer
@@ -36,7 +38,9 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/6_groute_hold.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/6_groute_setup.txt
+flow_free_scan_enable
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_groute_electrical.txt
+flow_hold_scan_enable
 flow_report_stage groute $out/6_groute.txt
 flow_report_corners groute {slow fast} $out/6_groute_corners.txt
 set figures [open $out/6_groute.txt a]

@@ -64,18 +64,6 @@ set_propagated_clock [all_clocks]
 set_dont_use [concat [flow_dont_use_cells] $banned_cells]
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 
-# Sign-off judges slew and capacitance on the scan enable's nets in every
-# mode, although each mode holds the enable constant, while the timer gives a
-# constant net no real slew. Electrical checks and repairs therefore run with
-# the enable free; the functional constraints, which the ECO reads, hold it at
-# 0 again afterwards.
-proc kit_free_scan_enable {} {
-  unset_case_analysis [get_ports $::scan_enable]
-}
-proc kit_hold_scan_enable {} {
-  set_case_analysis 0 [get_ports $::scan_enable]
-}
-
 # Figures of one corner: banned instances, slack, and electrical misses
 proc kit_report_corner {file} {
   set figures [list \
@@ -84,12 +72,12 @@ proc kit_report_corner {file} {
     setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] \
     hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]]
-  kit_free_scan_enable
+  flow_free_scan_enable
   lappend figures \
     slew_violations [sta::max_slew_violation_count] \
     capacitance_violations [sta::max_capacitance_violation_count] \
     fanout_violations [sta::max_fanout_violation_count]
-  kit_hold_scan_enable
+  flow_hold_scan_enable
   set output [open $file w]
   foreach {figure value} $figures {
     puts $output "$figure $value"
@@ -101,9 +89,9 @@ proc kit_report_corner {file} {
 if {$step eq "time"} {
   report_checks -path_delay [expr {$corner eq "fast" ? "min" : "max"}] -group_path_count 5 \
     -format full_clock_expanded > $out/${name}_${corner}_paths.txt
-  kit_free_scan_enable
+  flow_free_scan_enable
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${name}_${corner}_electrical.txt
-  kit_hold_scan_enable
+  flow_hold_scan_enable
   kit_report_corner $out/${name}_${corner}.txt
   exit
 }
@@ -183,14 +171,14 @@ if {$step eq "setup"} {
   # Repair slew, capacitance and setup at the slow corner, each only where it
   # misses: the router pads hold and resizes for margin on any call, which
   # would change cells that meet their targets. Slew and capacitance are
-  # repaired with the scan enable free (see kit_free_scan_enable): held at 0,
+  # repaired with the scan enable free (see flow_free_scan_enable): held at 0,
   # the timer read 49 ps on a lane 4 FIFO branch of the top's enable, where
   # sign-off read 322.7 ps against 320 ps on 27 pins. They keep a margin for
   # the difference between the two extractions.
   set electrical_margin [expr {[info exists ::env(KIT_ECO_ELECTRICAL_MARGIN)] ? $::env(KIT_ECO_ELECTRICAL_MARGIN) : 5}]
-  kit_free_scan_enable
+  flow_free_scan_enable
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  kit_hold_scan_enable
+  flow_hold_scan_enable
   set setup_margin [expr {[info exists ::env(KIT_ECO_SETUP_MARGIN)] ? $::env(KIT_ECO_SETUP_MARGIN) : 5}]
   if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal

@@ -16,7 +16,9 @@ set_dont_use [flow_dont_use_cells]
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+flow_free_scan_enable
 repair_design
+flow_hold_scan_enable
 detailed_placement
 
 # Add spare cells, one in a hundred, among the legalized cells; the kit has

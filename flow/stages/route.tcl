@@ -34,7 +34,9 @@ write_def $out/6_route.def
 flow_extract
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/6_route_hold.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/6_route_setup.txt
+flow_free_scan_enable
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_route_electrical.txt
+flow_hold_scan_enable
 flow_report_stage route $out/6_route.txt
 flow_report_corners route {slow fast} $out/6_route_corners.txt
 set figures [open $out/6_route.txt a]
