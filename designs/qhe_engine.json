@@ -48,7 +48,7 @@
       "+test=dp_stall,summary_order",
       "+test=fe_fast",
       "+test=overflow",
-      "+test=config,config_rate,top_write_rate",
+      "+test=config,config_rate,top_write_rate,lone_config_frames",
       "+test=missing_marker",
       "+test=resets,fe_reset_flags",
       "+test=random_start +seed=5 +verilator+rand+reset+2",

@@ -42,7 +42,8 @@
       "+test=random +seed=8",
       "+test=corners +seed=9",
       "+test=full_queue +seed=10",
-      "+test=config_rate +seed=11"
+      "+test=config_rate +seed=11",
+      "+test=lone_config +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

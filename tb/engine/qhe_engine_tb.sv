@@ -1767,6 +1767,55 @@ module qhe_engine_tb;
     wait_quiet(6000, "top_write_rate 64");
   endtask
 
+  // Frames with a lone slice configuration word after every group of event pairs
+  localparam int LONE_GROUPS = 8;
+  localparam int LONE_PAIRS = 75;
+  localparam int LONE_ADDRESS = 'h40;
+  localparam int LONE_FRAMES = 3;
+  localparam int LONE_FIRST_FRAME = 60;
+
+  // Spread the pairs over the four banks, so that no pair waits for bank room
+  function automatic void push_spread_group(int lane, int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      int pixel0;
+      int pixel1;
+      pixel0 = (2 * i) % PIXELS;
+      pixel1 = (2 * i + 1) % PIXELS;
+      push_event(lane, event_word(2'b11, pixel0, random_time(lane, pixel0), pixel1, random_time(lane, pixel1)));
+    end
+  endfunction
+
+  task automatic test_lone_config_frames();
+    summary_expect entries[LONE_FRAMES];
+    int            dropped;
+    $display("%0t lone_config_frames: %0d frames of %0d pairs a lane, a write to 0x%02h after every %0d", $time,
+             LONE_FRAMES, (LONE_GROUPS + 1) * LONE_PAIRS, LONE_ADDRESS, LONE_PAIRS);
+    for (int frame = 0; frame < LONE_FRAMES; frame++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int group = 0; group < LONE_GROUPS; group++) begin
+          push_spread_group(lane, LONE_PAIRS);
+          push_idle(lane, 1);
+          push_slice_config(lane, LONE_ADDRESS, $urandom());
+        end
+        push_spread_group(lane, LONE_PAIRS);
+      end
+      push_markers_all(LONE_FIRST_FRAME + frame);
+      entries[frame] = expect_summary(LONE_FIRST_FRAME + frame, 8'hFF, 8'h00, 8'h00, 8'h00, 1'b1);
+      push_idle_all(GAP_CYCLES);
+    end
+    wait_quiet(6000, "lone_config_frames");
+
+    // Report the drops of every frame
+    foreach (entries[i]) begin
+      if (!entries[i].arrived) continue;
+      dropped = 0;
+      for (int lane = 0; lane < LANES; lane++) dropped += int'(entries[i].received[8*lane +: 8]);
+      $display("%0t lone_config_frames: frame %0d summary reports %0d dropped pairs", $time, entries[i].frame,
+               dropped);
+      if (dropped != 0) fail($sformatf("lone_config_frames: frame %0d dropped %0d pairs", entries[i].frame, dropped));
+    end
+  endtask
+
   function automatic bit frame_sent(int frame, logic [7:0] slices);
     for (int slice = 0; slice < LANES; slice++)
       if (slices[slice] && !queue_has(completed_frames[slice], frame)) return 1'b0;
@@ -2232,6 +2281,13 @@ module qhe_engine_tb;
   end
   initial begin
     string name;
+    name = "lone_config_frames";
+    wait (current_test == name);
+    test_lone_config_frames();
+    test_ended = 1'b1;
+  end
+  initial begin
+    string name;
     name = "summary_order";
     wait (current_test == name);
     test_summary_order();
@@ -2310,7 +2366,7 @@ module qhe_engine_tb;
     foreach (tests[i]) begin
       if (!(tests[i] inside {"workload", "dp_stall", "fe_fast", "overflow", "config", "missing_marker", "resets",
                              "random_start", "pressure", "frozen", "merge_release", "long_frame", "config_rate",
-                             "top_write_rate", "summary_order", "fe_reset_flags"})) begin
+                             "top_write_rate", "summary_order", "fe_reset_flags", "lone_config_frames"})) begin
         fail($sformatf("unknown test %s", tests[i]));
         break;
       end

@@ -1205,6 +1205,78 @@ module qhe_slice_bench #(
     wait_update_done();
   endtask
 
+  // Lone configuration words in a stream of event words
+  localparam int LONE_EVENTS = 820;
+  localparam int LONE_SPACING = 20;
+  localparam int LONE_ADDRESS = 'h40;
+  localparam int LONE_EXTRA_LIMIT = 4;
+
+  // Send one stream in lane order and measure it from the first transfer to the end of the last slot
+  task automatic send_lone_stream(bit with_config, output int cycles, output int words);
+    int expected_words = LONE_EVENTS + (with_config ? LONE_EVENTS / LONE_SPACING : 0);
+    int spacing = with_config ? LONE_SPACING + 1 : 0;
+
+    // Queue the stream
+    logged_cycles.delete();
+    logged_config.delete();
+    ordered_stream = 1;
+    log_transfers = 1;
+    for (int group = 0; group < LONE_EVENTS / LONE_SPACING; group++) begin
+      push_spread_pairs(LONE_SPACING);
+      if (with_config) push_config(LONE_ADDRESS, random_word());
+    end
+    ordered_stream = 0;
+    wait_events_taken();
+    wait_config_taken();
+    log_transfers = 0;
+
+    // Check the lane order of the transfers
+    words = logged_cycles.size();
+    if (words != expected_words) begin
+      fail($sformatf("%0d transfers logged for %0d words", words, expected_words));
+    end
+    for (int i = 0; i < words; i++) begin
+      if (logged_config[i] != (spacing > 0 && i % spacing == spacing - 1)) begin
+        fail($sformatf("transfer %0d at cycle %0d on the wrong port for the lane order", i,
+                       logged_cycles[i]));
+      end
+    end
+    cycles = (words > 0) ? logged_cycles[words - 1] - logged_cycles[0] + 2 : 0;
+  endtask
+
+  task automatic test_lone_config();
+    int alone_cycles;
+    int alone_words;
+    int mixed_cycles;
+    int mixed_words;
+    int lone_words = LONE_EVENTS / LONE_SPACING;
+    int extra;
+
+    // Measure events alone, then with a lone word after every group
+    $display("lone_config: %0d event words alone", LONE_EVENTS);
+    send_lone_stream(0, alone_cycles, alone_words);
+    $display("lone_config: %0d event words alone in %0d cycles", alone_words, alone_cycles);
+    if (alone_cycles != 2 * LONE_EVENTS) begin
+      fail($sformatf("%0d event words alone took %0d cycles, expected %0d at one word per two cycles",
+                     alone_words, alone_cycles, 2 * LONE_EVENTS));
+    end
+    wait_cycles(20);
+    $display("lone_config: %0d event words with a write to 0x%02h after every %0d", LONE_EVENTS, LONE_ADDRESS,
+             LONE_SPACING);
+    send_lone_stream(1, mixed_cycles, mixed_words);
+    extra = mixed_cycles - alone_cycles;
+    $display("lone_config: %0d words with %0d lone configuration words in %0d cycles, %0d cycles over events alone, %0.2f cycles a lone word",
+             mixed_words, lone_words, mixed_cycles, extra, real'(extra) / real'(lone_words));
+    if (extra > LONE_EXTRA_LIMIT * lone_words) begin
+      fail($sformatf("%0d lone configuration words cost %0d cycles over events alone, limit %0d (%0d a word)",
+                     lone_words, extra, LONE_EXTRA_LIMIT * lone_words, LONE_EXTRA_LIMIT));
+    end
+
+    // Check the binned events in the records
+    push_marker();
+    wait_update_done();
+  endtask
+
   // Response port held low across frames
   task automatic test_res_stall();
     list_uniform(800);
@@ -1705,6 +1777,7 @@ module qhe_slice_bench #(
       "totals": test_totals();
       "config": test_config();
       "config_rate": test_config_rate();
+      "lone_config": test_lone_config();
       "res_stall": test_res_stall();
       "resets": test_resets();
       "random": test_random();
