@@ -167,11 +167,10 @@ Configuration
 
 Configuration words travel on the lanes with the events. A word for a slice
 waits until that slice has taken every earlier event of the lane, and every
-configuration word takes the place of one event pair. The first configuration
-word after event words and the first event pair after configuration words each
-cost one more slot, so at full load a run of configuration words leaves two
-lane words behind in the FIFO, which are not made up before the gap. Send them
-in the 600 ns frame gap, when the laser is idle.
+configuration word takes exactly the place of one event pair, alone or in a
+run. At full load configuration words therefore leave nothing behind in the
+lane FIFO. Send a set that must be in place for a frame's first event in the
+600 ns frame gap, when the laser is idle.
 
 The slice closes its configuration port during its edge update. Send
 configuration words for a slice no earlier than 300 ns after the frame-end

@@ -22,7 +22,8 @@ On every valid/ready port a word transfers at a rising clock edge at which
 valid and ready are both high. The sender must hold valid high and the data
 stable until the transfer. Every ready and valid output of the slice and of
 the engine comes from a flop, so it never depends on the other side's signal
-in the same cycle. Every slice input is registered at the slice edge.
+in the same cycle. Every slice input is registered at the slice edge, and
+``cfg_valid`` also feeds the slice's choice of the next port slot.
 
 ``scan_en`` must be low in functional operation. When it is high, every clock
 gate is open and the scan chains shift.
@@ -391,12 +392,12 @@ Slice ports
 The slice offers one port slot at a time. In a slot exactly one of
 ``ev_ready`` and ``cfg_ready`` is high for one cycle, and no slot is offered in
 the cycle after one, so the slice takes at most one word per two cycles over
-both ports, which at one pair per word is one event per cycle. A word waits
-for a slot when it has been valid since at least two cycles before the slot.
-When words wait at both ports, the configuration port gets the slot, except
-that the first slot after an edge update goes to the event port. Apart from
-that first slot, a word that waits alone at its port gets the slot. With no
-word waiting, the port offered is free. No slot is offered while a word
+both ports, which at one pair per word is one event per cycle. Each slot is
+decided in the cycle before it. It goes to the configuration port when
+``cfg_valid`` is high in that cycle, except that the first slot after an edge
+update goes to the event port, and to the event port otherwise. A sender that
+presents each word in the cycle after the previous transfer therefore gets a
+slot every two cycles at either port. No slot is offered while a word
 that has transferred is still waiting to be admitted. A pair is admitted only
 when each bank that its valid events target counts at most 9 events, where a
 bank's count holds the events admitted to it less those whose release it
@@ -447,12 +448,9 @@ later event of the pixel and the set from which the next update starts.
 
 Configuration words and event words take effect in the order of their
 transfers. Events that transferred before a commit are binned with the old set,
-and events after it with the new set. Every configuration word takes one port
-slot, the place of one event pair, also in a run of configuration words. The
-slot two cycles after a transfer is decided before the sender's next word can
-be seen, and it goes to the port of that transfer unless a word waits at the
-other port. The first configuration word after event words, and the first
-event word after configuration words, therefore each spend one more slot.
+and events after it with the new set. Every configuration word takes exactly one port
+slot, the place of one event pair, whether it stands alone among event words
+or in a run, and a change of port costs no slot (see Slice ports).
 
 Edge-table word
 ---------------
