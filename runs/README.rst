@@ -529,5 +529,50 @@ router's and the sign-off deck's judged markers.
      - 296,956 die
      - `RTL mends <rtl_mends.rst>`_
 
+   * - slot-1
+     - slice
+     - slot-offer mend (``af7f796``) and flow repairs with the scan enable free (``8703592``), new layout: ``make signoff`` of every level at commit ``b8a5abd`` from an empty build folder, figures recorded: SIGNOFF PASS (28 passed), every own check passes
+     - 0 (+32.9)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,698
+     - 27,434 die
+     - `Slot offer <slot_offer.rst>`_
+   * - slot-1 (ECO)
+     - slice
+     - the same run, slice ECO, figures recorded: SIGNOFF PASS (29 passed); 0 cells changed
+     - 0 (+25.7)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 (61 windows)
+     - 48,698
+     - 27,434 die
+     - `Slot offer <slot_offer.rst>`_
+   * - slot-1
+     - top
+     - the same run, top, figures recorded: SIGNOFF PASS (29 passed), worst slew 162.8 ps at SS
+     - 0 (+50.4)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (601 windows)
+     - 28,090
+     - 296,956 die
+     - `Slot offer <slot_offer.rst>`_
+   * - slot-1 (ECO)
+     - top
+     - the same run, top ECO, figures recorded: SIGNOFF PASS (30 passed); 1 buffer added
+     - 0 (+49.2)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 (601 windows)
+     - 28,091
+     - 296,956 die
+     - `Slot offer <slot_offer.rst>`_
+
 A WNS of 0 means no endpoint fails; the worst endpoint's positive slack
 follows in brackets.
