@@ -104,11 +104,12 @@ and engine-4.
        fails the stricter reading.
      - low
      - Port registers are kept within 30 ps of their clock's mean arrival.
-     - the sign-off clock check at every corner (run mend-2): core_clk
-       19.1 ps, fe_clk 38.1 ps at SS against the limits of 50 and 100 ps.
-       The fe_clk figure is over 30 ps against the mean that sign-off takes;
+     - the sign-off clock check at every corner (run slot-1): core_clk
+       33.3 ps, fe_clk 26.2 ps at SS against the limits of 50 and 100 ps
+       (33.5 ps and 24.8 ps on the updated kit). The core_clk figure is over
+       30 ps against the mean that sign-off takes, at ``u_output.dp_valid_q``;
        against the port registers' own mean, from which the budgets count,
-       it is 18.3 ps (own check)
+       core_clk is 24.9 ps and fe_clk 28.6 ps (own check)
 
 Further cases
 -------------
@@ -342,17 +343,24 @@ These are open and not yet answered by a change.
      - low
      - Slice ``+test=one_bank_tail``; the locked goal on the edge-update
        slack passes.
-   * - A configuration word alone among full-load events takes three port
-       slots: the slot after a transfer goes to the port of that transfer,
-       so both changes of port cost one slot. Before the mend of the slot
-       offer it took two, and a run of configuration words took two slots a
-       word.
+   * - A configuration word alone among full-load events took three port
+       slots, since the slot two cycles after a transfer went to the port of
+       that transfer, a guess at the sender's next word.
      - low
-     - A frame of 300 full-load event words with six lone configuration
-       words dropped 8 pairs a lane, against 2 before the mend (a probe on
-       the engine bench, not kept as a test). Configuration words belong in
-       the frame gap (Integration notes, section Configuration), where a
-       run of 150 takes 301 cycles.
+     - Closed by the slot-offer mend (commit ``af7f796``): the slot is
+       decided on ``cfg_valid`` as it arrives, and every configuration word
+       takes one slot, alone or in a run. Slice ``+test=lone_config``: 2.00
+       cycles a lone word over the events alone (5.95 before); engine
+       ``+test=lone_config_frames``: no drop (5 words a lane a frame
+       before). Run record Slot offer.
+   * - ``cfg_valid`` reaches the slice's ready registers through the slot
+       offer's logic besides its port register, where the Design plan has
+       every slice input go to a flop alone.
+     - low
+     - The path keeps +114.5 ps at SS inside the slice against the 600 ps
+       input budget, and +528.7 ps across the edge at the top, in the
+       flow's timing of the new layouts. Sign-off's worst
+       setup path at SS lies elsewhere, at +50.4 ps (run slot-1).
    * - The four-lane slice is benched only in the simulator, outside
        sign-off, so it has no coverage or mutant figure, and the two
        simulators differ by a few cycles on it.
@@ -457,30 +465,31 @@ These are open and not yet answered by a change.
        ``3f13ebd``): 45 violations found, 81 buffers added on the top, none
        on the slice. Run mend-4 on that layout: SIGNOFF PASS, worst slew
        170.7 ps at SS (RTL mends run record).
-   * - The layout flow's repairs run under the same case analysis, so the
-       frozen layouts' scan-enable trees are judged by sign-off alone.
+   * - The layout flow's repairs ran under the same case analysis, so the
+       frozen layouts' scan-enable trees were judged by sign-off alone.
      - low
-     - The frozen top passes with 0.3 ps to spare (319.7 ps against 320 ps
-       at SS on ``g_lane[4].u_fifo.g_word[2].word_q[9]/SE``, run mend-2);
-       the slice's worst slew is 180 ps. The frozen layouts were left as
-       they are, since the kit update is taken by ECO on them. A new layout
-       of the top should run the ECO's electrical repair with the enable
-       free.
+     - Closed by commit ``8703592``: placement and global routing repair
+       with the enable free, and the flow's electrical reports read it
+       free. On the top laid out again for the slot-offer mend the flow's
+       extraction read 331.6 ps at SS before that change (28 pins over
+       320 ps) and 99.3 ps after it. In run slot-1
+       sign-off reads no pin over the slew limit at either level, worst
+       162.8 ps at the top (175.7 ps on the updated kit).
    * - The top's hold margin at the fast corner is thin.
      - low
-     - In the layout of the mended RTL (run mend-2) sign-off reads +4.8 ps
-       on the installed kit and +4.6 ps on the updated kit, with the 8 ps
-       hold uncertainty, against +8.2 ps in the flow's own timing and
-       +9.1 ps in the kit ECO's: the flow's hold margin of 8 ps on its own
-       timing does not cover the difference to sign-off's. The worst hold
-       endpoints at FF on the installed kit: a collector node's hold
-       register into its output register,
-       ``g_first[2].u_node.a_hold_q[107]`` to ``out_data_q[107]`` +4.8 ps
-       and bit 108 +5.1 ps, scan hops into two lane reports' drop counts
-       +4.9 and +5.2 ps, ``g_lane[7].u_report.format_q`` to
-       ``u_summary.b_hold_q[44]`` +5.3 ps, then lane 6's input registers from
-       their ports, ``fe_lane_data[289]`` to ``g_lane[6].u_input.data_q[1]``
-       +6.7 ps. Release 1.0 read +3.5 ps and +2.4 ps (run release-1).
+     - In the layout of the slot-offer mend (run slot-1) sign-off reads
+       +2.6 ps on the installed kit and +3.1 ps on the updated kit,
+       with the 8 ps hold uncertainty, against +8.1 ps in the flow's own
+       timing: the flow's hold margin of 8 ps on its own timing does not
+       cover the difference to sign-off's. The worst hold endpoints at FF on
+       the installed kit are lane 4's input registers from their ports,
+       ``fe_lane_data[195]`` to ``g_lane[4].u_input.data_q[3]`` +2.6 ps and
+       bits 29, 33, 21 and 44 +4.3 to +4.6 ps, then lane 5's FIFO head into
+       its parser's register address, ``head_data_q[40]`` to
+       ``reg_addr_q[8]`` +6.5 ps, and a collector node into the summary's
+       hold register, ``g_second[1].u_node.out_data_q[106]`` to
+       ``u_summary.b_hold_q[106]`` +7.1 ps. Run mend-4 read +4.8 ps and
+       +4.6 ps, release 1.0 +3.5 ps and +2.4 ps (run release-1).
    * - The top's sign-off power and IR drop left the slices' current out
        while the slice's own run could not judge power (the limits' SRAM
        power of 0.0 mW, which the sign-off command refuses), since the

@@ -111,8 +111,8 @@ centre with the clocks, the resets and ``scan_en``.
 
 Budgets count from the mean clock arrival at the block's port registers, and
 the plan keeps every port register within 30 ps of that mean. The
-project's own clock check of run mend-2 reads at most 18.3 ps for the
-``fe_clk`` port registers and 13.3 ps for those of ``core_clk``, at the slow
+project's own clock check of run slot-1 reads at most 28.6 ps for the
+``fe_clk`` port registers and 24.9 ps for those of ``core_clk``, at the slow
 corner. The block is timed with a ``BUFx4_ASAP7_75t_L``
 driving each input and 10 fF on each output. The scan budgets are 40% of the
 clock period in each mode, which leaves room for the tester and the pads.
