@@ -475,6 +475,14 @@ These are open and not yet answered by a change.
        320 ps) and 99.3 ps after it. In run slot-1
        sign-off reads no pin over the slew limit at either level, worst
        162.8 ps at the top (175.7 ps on the updated kit).
+   * - The simulator wrapper exits with status 0 when a bench ends in
+       ``BENCH FAIL``.
+     - low
+     - Every make rule that calls it (the four-lane bench, the frame-summary
+       bench, the scan shift and the four-state check) requires its own
+       pass line, and sign-off runs the benches itself, so no check passes
+       on a failed bench. A new script that calls the wrapper must read the
+       verdict line too.
    * - The top's hold margin at the fast corner is thin.
      - low
      - In the layout of the slot-offer mend (run slot-1) sign-off reads
